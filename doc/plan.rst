@@ -1,6 +1,160 @@
 Wavelet-MXU plan
 ================
 
+Wavelet-MXU is one GEMM tile of the inference accelerator, built on ASAP7 for
+800 MHz at the slow corner (SS, 0.63 V, 100 C). It multiplies rows of BF16,
+E4M3 or E5M2 activations by int4 weights that carry an FP16 scale and a 4-bit
+zero-point for every group of 32, 64 or 128 weights along K, and accumulates in
+FP32. What is seen at the ports and registers, and the arithmetic to the bit,
+is specified in the *Wavelet-MXU interface*. This plan gives the structure
+behind it.
+
+Data flow
+---------
+
+A row of up to 1,024 activations enters at four elements a beat. The top
+unpacks each element to sign, exponent and significand and writes it into a
+delay line one group long. While a group fills the line, a running maximum
+finds its largest exponent. At the line's exit every element is shifted to a
+12-bit signed integer against that exponent, and the group sum is formed. The
+broadcast register then sends about 80 bits a cycle to all eight partitions
+(the ``bc_`` ports in the *Wavelet-MXU interface*, section "Partition ports").
+
+The delay line is a FIFO of G/4 beats plus four skid entries, which absorb the
+beats that arrive while the registered ``act_ready`` falls. A group starts to
+leave once its last beat has entered, whatever gaps the input had, and the line
+drains without further input, so the last row of a workload completes.
+
+Each partition reads one 128-bit row of its compute buffer for every valid beat.
+The row holds four K positions for the partition's eight columns at 4 bits, so
+32 products are formed a cycle, summed per column and added into a 24-bit
+partial for the group. At the end of a group the eight partials move to a
+holding register, and the rescale unit takes one column a cycle. It subtracts
+zero-point times group sum, converts to floating point, multiplies by the FP16
+scale and the group exponent, and adds into the column's FP32 accumulator. At
+groups of 32 the rescale unit is busy every cycle, so the FP32 add may take at
+most eight stages, the accumulator register included.
+
+At the end of a row the accumulators move to the partition's result buffer,
+which holds two rows. The collector in the top reads the partitions in column
+order, two results a beat, and 32 beats carry a row's 64 results.
+
+A 1,024-deep row takes 256 cycles, with no stall at group boundaries for any
+group size, and the partitions never stall. The top accepts a row's first beat
+only when the row's tile is loaded and a result slot is free for it, counting
+the rows in flight, so a row is never written over while ``res_ready`` is held
+low. The format and group size are sampled at a row's first beat and travel
+with the row. The partitions need no configuration, and a CONFIG write never
+changes a row in flight.
+
+Weight loading
+~~~~~~~~~~~~~~
+
+Weights arrive as 256-bit beats. The distributor splits each beat into two
+128-bit buffer rows, the low half for a partition of the west half and the high
+half for its east twin (``u_part0`` with ``u_part4``, and so on). The beat order
+is given in the *Wavelet-MXU interface*, section "Tile load", and is the one of
+the 256x128 design.
+
+A tile load of 1,280 beats (1,024 weight beats and 256 scale beats) goes into
+the buffer that rows are not reading, and it is hidden behind compute when a
+tile serves six rows or more. Five rows are not enough. They take exactly 1,280
+cycles, but the buffer is freed only after the last row's reads and the load has
+a pipeline of its own at both ends, so each five-row tile adds about 5 to 45
+cycles and a row averages about 257 to 265 cycles.
+
+The scale macro is single-port, has no write mask and holds the scales of both
+buffers. Each partition therefore collects the two halves of a scale word in one
+256-bit write register and writes the word in the first cycle with no scale
+read. Reads always win. A read comes at most once in eight cycles (on a group's
+last beat at groups of 32) and a word at most once in two, so a word waits at
+most one cycle and nothing stalls.
+
+Levels and partitions
+---------------------
+
+The block has two levels. The top, ``mxu_top``, holds the shared logic and eight
+copies of one hardened partition, ``mxu_part``, instantiated as ``u_part0`` to
+``u_part7`` from west to east, all in R0. Partition *p* owns output columns 8p
+to 8p+7. The west half is ``u_part0`` to ``u_part3``, and the east half
+``u_part4`` to ``u_part7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Cells as placed (estimate)
+   * - ``mxu_top``
+     - port registers, activation unpacker, delay line with exponent search and
+       alignment, broadcast register, weight-load distributor and buffer states,
+       row issue, result collector, registers, ring node, reset synchronisers,
+       four channel stages
+     - 15,000
+   * - ``mxu_part``, each of eight
+     - port registers, two weight buffers of four 128x64 macros, scale macro
+       with its write register, products and column sums, group partials,
+       rescale unit, FP32 accumulators, result buffer of two rows
+     - 26,000
+
+The channel stages are instances of their own (``u_north_west``,
+``u_north_east``, ``u_south_west`` and ``u_south_east``), so the floorplan can
+place them by name. Between the top and a partition there is one channel stage
+and the partition's port register, and no other register. The partition counts
+beats and groups itself, reads buffer 0 after reset and changes its compute
+buffer after the last beat of a row with ``bc_tile_end``.
+
+The partition routes its signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power alone.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per partition
+     - Size (um)
+     - Organisation
+   * - weight buffers 0 and 1
+     - fakeram7_128x64
+     - 4 each
+     - 16.72 x 21.60
+     - two deep by two wide, 256 rows of 128 bits
+   * - scales and zero-points
+     - fakeram7_64x256
+     - 1
+     - 33.25 x 46.80
+     - 2 buffers x 32 groups, a word of 8 columns x 32 bits
+
+The block holds 72 macros, and they take 4,445.3 um2 in each partition.
+
+The first design had one 256x128 macro for each buffer. That shape has been
+withdrawn, and each buffer is now four 128x64 macros. The address map is kept.
+Weight row *r* sits in depth bank r[7] at word r[6:0], with bits 63:0 in the
+first wide macro and bits 127:64 in the second. The scale word of group *g* in
+buffer *b* is at address {b, g}, with the column layout of the *Wavelet-MXU
+interface*, section "Tile load".
+
+The read latency is unchanged because the read address register drives all
+four macros of the compute buffer at once, as it drove the single macro before.
+In the next cycle the macros' outputs pass the depth mux and its wire and reach
+the read register. The mux select is r[7] registered one cycle behind the
+address register, so it moves with the data it selects. Address register to read
+register stays one cycle and read address to product register four cycles
+(edges P + 1 to P + 5 in the pipeline below), and the ports see the latency of
+the 256x128 design.
+
+The kit gives the macros a typical view only. We derate their delays by 10%,
+which makes the clock-to-output 240 ps (218 ps in the view), and every figure
+in this plan that rests on the macros' timing or power is an estimate.
+
+Each macro is placed behind a wrapper (``mxu_sram_128x64``, ``mxu_sram_64x256``).
+The kit's simulation views of the macros are empty stubs, so the project writes
+their behavioural models.
+
 Pipeline
 --------
 
@@ -96,3 +250,478 @@ a partition's input register takes the beat.
 
 For a row's last beat *j* = G/4 - 1, so P = 6 + G/4 and the first result beat
 leaves at edge 37 + G/4.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional period
+     - Shift period
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - west edge
+     - 1,250 ps
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``ring_clk``
+     - west edge
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - 300 ps, 300 ps
+
+- The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+  ``scan_mode`` are 1 by case analysis and both clocks run at 100 MHz. In
+  functional use both are 0.
+- Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF. Cells and nets
+  get 5% derates early and late, and the macros 10%.
+- ``clk`` enters at the west edge and runs as a trunk in the south channel. The
+  tree reaches the centre region, the four channel stages and the ``clk`` pins
+  on the partitions' south edges, and it is balanced so that each partition's
+  port registers see the clock near the arrival at its channel stage. Each
+  partition builds its own tree below its pin.
+- ``ring_clk`` feeds only the ring node in the centre region, about 90 flops.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pins, ``rst_n`` for the
+core and ``ring_rst_n`` for the ring. Each is synchronised in its own domain,
+and every flop uses a synchronous reset, because ASAP7's scan flop has no
+asynchronous reset. ``scan_mode`` holds both internal resets inactive. The
+partitions' ``rst_n`` is the top's synchronised core reset, taken through the
+channel stage of the half like a data signal.
+
+The registers that the ring reaches live in the core domain and reset with it.
+Besides its port registers, the ring domain holds only the ring stage and one
+transfer word. Every access crosses as a four-phase request and acknowledge with
+the request low at rest, so a reset of either side never starts a transfer. The
+outcome of each reset alone, the shortest pulses and the cycles in which no port
+accepts a transfer are given in the *Wavelet-MXU interface*, section "Resets".
+
+Clock gates are the kit's ICG cell behind a wrapper (``mxu_clock_gate``), with
+the test enable on ``scan_en``. The gate's enable is ORed with the domain's
+synchronous reset, so the flops behind a gate are reset even while their own
+enable is low.
+
+Crossings
+~~~~~~~~~
+
+The request and the acknowledge each cross through a two-flop synchroniser
+(``mxu_sync``). The transfer word and the read data stand still while the other
+side samples them, and they are taken only after the synchronised request or
+acknowledge has arrived. These paths are bounded to 1,250 ps, one ``clk``
+period, so the word has settled before the request is seen, and they are not
+timed for hold. The reset pins go straight into their synchronisers with the
+same bound. No other signal crosses between the domains.
+
+The ring's port registers take the rising edge of ``ring_clk`` and the ring
+stage the falling edge. A path between opposite edges has half a period of hold
+margin, so functional ring paths need no delay cells against the 300 ps hold
+uncertainty. That uncertainty holds in both modes, and scan links between flops
+of the same edge do need delay cells (see Scan).
+
+Floorplan
+---------
+
+The outline is a 6:1 rectangle between the weight-fetch unit to the north and
+the vector unit to the south. The eight partitions stand in one row, four on
+either side of a centre region that holds the top's logic, and a north and a
+south channel run the full length above and below the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - First size (um)
+     - Utilisation at the estimates
+   * - die
+     - 966 x 161
+     -
+   * - partition core
+     - 110 x 137
+     - 51.9%
+   * - centre region, between ``u_part3`` and ``u_part4``
+     - 25 x 137
+     - 56.9%
+   * - north channel and south channel
+     - 966 x 12 each
+     -
+   * - gaps between partitions and beside the centre
+     - 6 wide
+     -
+   * - gaps at the die's ends
+     - 6.5 wide
+     -
+
+From the west, partition *p* starts at x = 6.5 + 116p for *p* below 4 and at
+x = 501.5 + 116(p - 4) for the east half, and every partition starts at
+y = 12. The centre region spans x = 470.5 to 495.5.
+
+Sizes
+~~~~~
+
+We size the first floorplan from utilisation. The cell counts and the mean cell
+area of 0.13 um2 are planning estimates, and every figure of this section is set
+again from the measured cell area of the first synthesis and placement.
+
+- Partition. The macros take 8 x 361.15 + 1,556.1 = 4,445.3 um2, and 26,000
+  cells take 26,000 x 0.13 = 3,380 um2. Utilisation counts standard cells, taps
+  and macros over the core, so at 52% the core is
+  (4,445.3 + 3,380) / 0.52 = 15,049 um2.
+- Centre region. The top's 15,000 cells take 1,950 um2, and at 58% they need
+  1,950 / 0.58 = 3,362 um2. The top is flop-heavy (delay line, port and channel
+  registers), so this region is resized from the top's measured cell area, with
+  the channel cells counted apart.
+- Channels. The north and south channels are 12 um high, the most that a plain
+  channel may take. The gaps are 6 um and hold no cells, because rows that
+  narrow beside a partition would get no taps.
+- Die. For a partition height *h* the die is h + 24 um high and
+  (8 x 15,049 + 3,362) / h + 10 x 6 um long. A 6:1 outline then needs
+  6h^2 + 84h - 123,754 = 0, which gives h = 136.8 um, a partition
+  110.0 um wide and a centre region 24.6 um wide.
+
+We round to a partition of 110 x 137 um and a centre region 25 um wide. The
+partition's height is a whole number of rows (0.27 um) and its width a whole
+number of sites (0.054 um). The partitions, the centre region and the eight
+inner gaps measure 8 x 110 + 25 + 8 x 6 = 953 um, and the two end gaps take the
+remaining 13 um of the 966 um length.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+- Buffer 0's four macros stand in a column on the west edge (MY, pins to the
+  east) and buffer 1's on the east edge (R0, pins to the west). In each column
+  the two depth banks of a wide half are next to each other, so the depth mux of
+  each half sits beside both of its macros.
+- Each buffer's read register sits beside its column, and the products and
+  column sums fill the middle.
+- The scale macro sits at the south centre, beside the rescale unit and the
+  ``pr_`` pins.
+- A column is 16.72 um wide and 86.4 um high, and the scale macro is
+  33.25 x 46.8 um. The strips between the scale macro and the columns are about
+  21.6 um wide before the halos, and must stay at least 14 um wide to get taps.
+- Each macro's pin edge keeps free rows for about five hold buffers per macro
+  input.
+
+Channels and channel stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes its signals on M1 to M7, and M7 runs north and south, so every
+east-west signal of the top runs in one of the two channels, on M2, M4 and M6.
+Each channel holds one register stage for each half at the half's midpoint, in
+the gap between ``u_part1`` and ``u_part2`` (x = 235.5) and between ``u_part5``
+and ``u_part6`` (x = 730.5). A stage is 247.5 um from the middle of the centre
+region and at most 174 um along the channel from the middle of a partition's
+edge. The broadcast register to every partition's input register is therefore
+two cycles, equal for all eight, against a limit of three. The registers that
+drive the channels (the broadcast register, the distributor's output and the
+collector's requests) sit at the south or north edge of the centre region, so
+the first hop stays near 250 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Contents
+     - Flops
+   * - ``u_north_west``, ``u_north_east``
+     - the half's weight-row bus (``wl_data``, ``wl_addr``, ``wl_scale``,
+       ``wl_buf``) and one ``wl_valid`` for each partition
+     - 142 each
+   * - ``u_south_west``, ``u_south_east``
+     - the broadcast (80 bits), the request (``pr_rd``, ``pr_pair``,
+       ``pr_release``) and the return (``pr_valid``, ``pr_data``) of each of the
+       half's four partitions, and the partitions' ``rst_n``
+     - 357 each
+
+The north channel also carries the ring's 92 wires from the west edge to the
+centre. The south channel carries the ``clk`` trunk, ``scan_en`` and the core
+reset from the west edge. The scan chains' wires cross the south channel
+straight to their pins and take no east-west tracks.
+
+A 12 um channel has 250 M4 tracks and 187 M6 tracks. The busiest section is the
+south channel between a midpoint and the centre, with about 360 signals, 82% of
+those tracks before the M6 straps take their share. It needs M2 over the channel
+rows as well, and it is the main routing risk of the top. The north channel
+peaks at 234 signals (54%) in the west half.
+
+Pins
+----
+
+Every top data port has one register between the pin and the logic, placed
+beside the pin. Test ports and resets have none. Pins on the north and south
+edges are on M5, and pins on the west edge on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top edge
+     - Ports
+     - Placement
+   * - north
+     - ``wt_valid``, ``wt_ready``, ``wt_data[255:0]``, ``wt_last`` (259 pins)
+     - over about 60 um centred on the centre region, bits 127:0 to the west
+       and 255:128 to the east
+   * - south
+     - ``act_*`` (68 pins) and ``res_*`` (67 pins)
+     - below the centre region, ``act_*`` to the west of ``res_*``
+   * - south
+     - ``scan_in``, ``scan_out`` bits 16p+15:16p
+     - below ``u_part``\ *p*
+   * - south
+     - ``scan_in``, ``scan_out`` bits 148:128
+     - below the centre region
+   * - west
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - at the height of the south channel
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*`` (92 pins)
+     - at the height of the north channel
+   * - east
+     - none
+     -
+
+The weight pins would need 259 x 0.096 = 24.9 um at two M5 tracks a pin, the
+whole width of the centre region, before the centre's power straps take their
+tracks. Spread over 60 um they leave those tracks free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition edge
+     - Ports
+   * - north
+     - ``wl_*`` (139 pins)
+   * - south
+     - ``bc_*`` (80), ``pr_*`` (69), ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``, 184 pins centred on the edge
+   * - east, west
+     - none
+
+Every copy is in R0, so a pin has the same offset in all eight. Centred pins
+keep the longest distance from a channel stage to a partition's pins at 174 um
+along the channel, for ``u_part0``, ``u_part3``, ``u_part4`` and ``u_part7``.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival. Every input is driven by a BUFx2 and
+every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Input delay
+     - Output delay
+   * - ``wt_*``
+     - 550 ps
+     - 550 ps
+   * - ``act_*``
+     - 500 ps
+     - 500 ps
+   * - ``res_*``
+     - 450 ps
+     - 450 ps
+   * - ``ring_in_*``, ``ring_out_*`` (on ``ring_clk``)
+     - 4.5 ns
+     - 4.5 ns
+
+The ready of each stream takes its interface's figure. A top port register
+beside its pin therefore has at least 1,250 - 550 - 30 = 670 ps for its short
+wire. The ring's port registers sit in the ring node in the centre region, about
+470 um of wire from their pins, which takes about 0.45 ns of the 5.2 ns that
+their budget leaves.
+
+The partition's budgets come from the channel distances. A stage is at most
+about 185 um of wire from the pins of the farthest partition of its half (174 um
+along the channel and the drop out of it), and we plan with 250 um to cover
+detours around the pin rows. Repeated M4 with a BUFx4 every 75 to 100 um costs
+about 0.9 ps a um at SS, estimated from the library's delay tables and the
+layer's resistance and capacitance, so 250 um is about 225 ps. With about 75 ps
+from the stage's clock to its output and the 5% derate, an input reaches the
+partition's pin about 315 ps after the clock. We set the input delay at 500 ps,
+which leaves about 185 ps for skew between the top's tree and the partition's
+and for detours. The partition still has 720 ps (1,250 - 500 - 30) to its port
+register beside the pin.
+
+The outputs cross the same wire the other way. The top needs about 225 ps of
+wire, the stage's setup of about 25 ps and the derate, and we give it 700 ps of
+the period, because the result lanes are the most crowded part of the south
+channel. The partition then has 520 ps (1,250 - 700 - 30) from its clock to the
+pin, against about 75 ps of clock-to-output and a short wire, because the
+``pr_valid`` and ``pr_data`` registers drive the pins directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Input delay
+     - Output delay
+   * - ``wl_*``, ``bc_*``, ``pr_rd``, ``pr_pair``, ``pr_release``, ``rst_n``
+     - 500 ps
+     -
+   * - ``pr_valid``, ``pr_data``
+     -
+     - 700 ps
+
+In the shift mode the test ports of both levels get 4 ns of the 10 ns period
+outside the block. ``scan_en`` and ``scan_mode`` are static in functional use.
+The constraints of both levels follow these figures.
+
+Power grid and IR drop
+----------------------
+
+- Partition: M1 and M2 followpins, M5 and M6 straps, M5 straps over the macros'
+  M4 rails, and the power pins on M6.
+- Top: the same lower grid in the channels and the centre region, M7 straps over
+  the whole die that join the partitions' M6 pins, and M8 and M9 for power
+  alone.
+- We take the chip to feed each supply through pads on the M9 straps at a
+  50 um pitch, and analyse the top with those points as its only sources. This
+  assumption is part of the specification.
+
+The static drop may be 3% of the supply on each rail, and the drops of the two
+levels add. We share the 3% out as 0.5% inside the partition, measured from its
+M6 pins, and 2.5% at the top, from the pads to the partitions' pins. At the
+nominal 0.7 V these are 3.5 mV and 17.5 mV.
+
+The macros draw 1.2 mW per 128x64 and 2.0 mW per 64x256 at 800 MHz, which is
+11.6 mW for a partition and 92.8 mW for the block. These figures come from the
+typical view and are estimates. The logic power is taken from the sustained
+workload's activity, and the partition's is measured as soon as it is placed,
+because its share of the drop is the smaller one.
+
+Timing
+------
+
+The period is 1,250 ps with 30 ps of setup uncertainty and the derates above.
+The known long paths have these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Budget
+   * - macro to read register
+     - 1
+     - 240 ps of clock-to-output, the depth mux and at most about 45 um of
+       wire, about 350 ps in all (estimate)
+   * - broadcast register to channel stage
+     - 1
+     - about 250 um of repeated wire (247.5 um along the channel), about 225 ps,
+       and about 100 ps of flop delay and setup
+   * - channel stage to partition port register, and back
+     - 1
+     - the port budgets above
+   * - read register to product register
+     - 2
+     - product stage 1 and the product register (edges P + 4 and P + 5)
+   * - product register to group partial
+     - 1
+     - column sums of four products added into the 24-bit partial
+   * - rescale
+     - 4
+     - y, integer product, normalise and round, one column a cycle
+   * - FP32 add
+     - 4
+     - four of the eight stages allowed, the accumulator written at H + 8 + c
+   * - exponent search
+     - 1
+     - a running maximum of the beat's four exponents and the group's so far
+   * - alignment
+     - 1
+     - one shifter stage at the line's exit, with the beat's sum
+
+A flat timing run across both levels, with each level's parasitics, checks the
+paths between them.
+
+Vt mix
+~~~~~~
+
+Cells are LVT without limit. SLVT may take at most 35% of the cells of each
+level and is kept for the paths that miss with LVT alone.
+
+Scan
+----
+
+The design has full scan, and a chain holds at most 300 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Count
+     - ``scan_in`` and ``scan_out`` bits
+     - Flops at most
+   * - partition *p*
+     - 16 in each partition
+     - 16p+15:16p
+     - 4,800 a partition
+   * - top, core domain
+     - 20
+     - 147:128
+     - 6,000
+   * - top, ring domain
+     - 1
+     - 148
+     - 300
+
+- Flops are swapped to scan flops after the floorplan and stitched by location
+  after a first global placement.
+- A partition's chains stay inside it. The top's core chains are separate from
+  them, and ring flops have their own chain, on ``ring_clk``.
+- A chain that mixes clock edges takes its falling-edge flops first. A
+  rising-edge flop ahead of a falling-edge one would pass its bit on in the same
+  shift cycle, and the chain would lose a position.
+- The scan ports stand in the RTL, with the outputs tied low, and the layout
+  connects them.
+
+The ring domain is kept small because of hold in the shift mode. Each scan link
+between two ring flops of the same edge needs about 270 ps of delay at FF to meet
+the 300 ps hold uncertainty, about nine delay cells a flop. With about 90 ring
+flops that is some 800 delay cells, and they are counted in the top's size.
+
+Sizing
+------
+
+Columns per partition (``COLUMNS`` in ``mxu_pkg``) are planned at 8, and 6 to 8
+are accepted. Throughput scales with it, from 64 results a row at 8 to 48 at 6.
+
+We estimate 26,000 cells for each partition and 15,000 at the top as placed,
+about 223,000 in all. These are planning estimates, to be replaced by the counts
+of the first synthesis and placement. The sign-off ceilings are twice the
+estimates, 52,000 cells for the partition and 30,000 for the top.
+
+Checks the project writes
+-------------------------
+
+The sign-off command checks function, logic, timing, layout and the decks. Our
+own scripts cover the rest:
+
+- the floorplan and scan target check, on the placed design and the flow's
+  settings, in CI after global placement: both utilisations, channel widths,
+  keep-outs, pin sides, macro orientation, routing layers, the SLVT share and
+  the chain lengths
+- the broadcast's register stages, two from the broadcast register to every
+  partition's input register
+- a scan shift simulation through every chain of both levels, the ring chain
+  included
+- a four-state reset simulation, in which no control output is unknown after
+  reset
+- flat timing across both levels with each level's parasitics
+- the IR split, each level within its share and the sum within 3%
+
+The top testbench's sustained workload runs tiles of six rows. It prints
+``FIGURE sweep_cycles N``, the steady-state cycles for a 1,024-deep row, which
+must be 256 or fewer, and ``FIGURE row_outputs N``, the results a row, which
+must be 48 or more.
+
+Each check is seen to fail once on a bad input before it is trusted. A check
+that cannot run fails, whether a tool, a file or a report section is missing or
+a line cannot be parsed.

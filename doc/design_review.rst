@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding below was fixed in the plan as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At groups of 32 a tile makes one scale read every 8 cycles while the next
+       tile's scale words arrive one every 2 cycles. The 64x256 macro is
+       single-port with no write mask, the two can meet in one cycle, and the
+       partitions cannot stall, so a scale read or a scale write is lost.
+     - high
+     - A 256-bit scale write register in each partition assembles a word and
+       writes it in the first cycle with no read. Reads always win.
+     - ``mxu_tb`` runs scaleload at phase 0 and phase 1, every result checked
+       (planned). An RTL assertion that a complete word is never overwritten
+       before it is written (planned).
+   * - R2
+     - A partition's results are complete 29 + G/4 cycles after a row's last
+       beat enters (37 at groups of 32, 61 at 128). With one result row per
+       partition, the next row overwrites a row not yet drained while
+       ``res_ready`` is low for 300 cycles, or a safe issue rule stretches each
+       row to about 329 cycles.
+     - high
+     - The result buffer holds two rows, and the top issues a row only when a
+       result slot is free for it, counting the rows in flight.
+     - ``mxu_tb`` run backpressure, with ``res_ready`` low for 300 cycles and
+       more and then random (planned). The workload run still measures 256
+       cycles a row (planned).
+   * - R3
+     - With the configuration kept in the ring domain behind a synchronised
+       toggle, a ring reset after one write flips the toggle back and the core
+       applies the default. A core reset after two writes leaves the core on
+       the default while the ring shows the second write.
+     - high
+     - The registers live in the core domain. The ring domain keeps the ring
+       stage and one transfer word, and each access crosses as a four-phase
+       request and acknowledge, low at rest. The interface states the outcome
+       of each reset alone.
+     - ``mxu_tb`` runs core reset and ring reset, in mid-traffic and
+       mid-transfer, after one earlier write and after two, with an access in
+       the first cycle after the reset ends (planned).
+   * - R4
+     - Alternating clock edges remove delay cells from functional ring paths
+       but not from scan links. Stitched by location, a rising-edge flop ahead
+       of a falling-edge flop loses a chain position, and with falling-edge
+       flops first each same-edge link still needs about 270 ps at FF, about
+       nine delay cells per ring flop.
+     - high
+     - The ring domain is kept small. Ring flops have their own chain with the
+       falling-edge flops first, and their delay cells are counted in the
+       top's size. The 300 ps hold uncertainty stays in both modes.
+     - The scan shift simulation through every chain, the ring chain included
+       (planned). Hold in the shift mode at the fast corner in the sign-off
+       run (planned).
+   * - R5
+     - A tile load is 1,280 beats, exactly five rows of 256 cycles. The buffer
+       frees only after the last row's reads and the load has its own
+       pipeline, so five-row tiles add about 5 to 45 cycles each and a row
+       averages about 257 to 265 cycles.
+     - medium
+     - The plan states tiles of six rows or more.
+     - ``mxu_tb`` run workload, six-row tiles, ``sweep_cycles`` 256 or fewer
+       (planned). Run fiverow records the stall it measures as
+       ``fiverow_cycles`` and is not a failure (planned).
+   * - R6
+     - With a fixed-latency line of G/4 beats, a gap before a group's last beat
+       lets earlier beats leave before the largest exponent is known. With a
+       line advanced by input beats, the last row of a workload never leaves.
+     - medium
+     - The delay line is a FIFO of G/4 beats plus skid entries. A group leaves
+       once its last beat has entered, and the line drains without new input.
+     - ``mxu_tb`` run gaps, with random ``act_valid`` gaps, a gap just before
+       a group's last beat that holds the largest exponent, and a final row
+       followed by no traffic (planned).
+   * - R7
+     - The broadcast had no flag for special values. E4M3 0x7F unpacks as 480,
+       E5M2 +Inf as 65,536, and a BF16 NaN sets the group exponent to 255 and
+       gives a finite output. An 8-bit sum of group exponent and scale
+       exponent can wrap.
+     - medium
+     - ``bc_special`` marks a group holding Inf or NaN and makes every output
+       of the row a quiet NaN. The interface defines subnormals and a signed
+       exponent path of at least 10 bits that never wraps.
+     - ``mxu_tb`` run specials, with zero, subnormal, Inf, NaN and extreme
+       exponents in each format, against the reference model (planned).
+   * - R8
+     - An enable register clears at the first reset edge, so its gate stays
+       closed for the rest of reset and the flops behind it keep their
+       power-up values. A result-buffer full bit behind such a gate leaves
+       ``res_valid`` unknown.
+     - medium
+     - Each gate's enable is ORed with its domain's synchronous reset, and the
+       reset lasts at least the reset pipeline's depth plus one cycle.
+     - The four-state reset simulation, in which no control output is unknown
+       after reset (planned).
+   * - R9
+     - The 259 weight pins on M5 at two tracks (0.096 um) need about 25 um, the
+       whole width of the centre region, before its power straps take their
+       tracks.
+     - medium
+     - The weight pins spread over about 60 um centred on the centre region,
+       bits 127:0 to the west and 255:128 to the east.
+     - The floorplan check of pin sides (planned). The placed pin report
+       (planned).
+   * - L1
+     - A depth-mux select taken from the read address register itself changes
+       a cycle before the data it selects, so row 127 followed by row 128
+       returns row 127 from the wrong bank.
+     - low
+     - The select is r[7] delayed one cycle behind the address register.
+     - ``mxu_tb`` run workload, which reads every row of both banks with every
+       result checked (planned).
+   * - L2
+     - At groups of 32 a column's next group enters the FP32 add eight cycles
+       after the previous one. An accumulator register behind eight add stages
+       would be read one cycle before the previous group's sum reaches it.
+     - low
+     - The eight stages include the accumulator register.
+     - ``mxu_tb`` run workload at groups of 32, every result checked (planned).
+   * - L3
+     - A CONFIG write through the ring while a row is in flight would change
+       the row's format or group size midway if the units read the register
+       directly.
+     - low
+     - Format and group size are sampled at a row's first beat and travel with
+       the row.
+     - ``mxu_tb`` run workload, which writes CONFIG after a row's last beat
+       while that row is still computing (planned).
+   * - L4
+     - Read data taken by the ring domain without the handshake can catch a
+       value of several bits, such as ROWS, while it changes.
+     - low
+     - Status and read data cross back under the same handshake and stand
+       still while the acknowledge is high.
+     - ``mxu_tb`` runs ring and malformed, with register reads (planned). The
+       crossings check of the sign-off run (planned).
+   * - L5
+     - A ring port register on the falling edge leaves 5 - 4.5 - 0.3 = 0.2 ns
+       for the wire from the west edge to the ring node.
+     - low
+     - The ring's port registers stay on the rising edge, and only the ring
+       stage takes the falling edge.
+     - Setup on the ring ports at the slow corner in the sign-off run
+       (planned). ``mxu_tb`` run ring (planned).
+   * - L6
+     - A register on a test port or a reset adds a flop that no chain or reset
+       reaches, and moves the reset timing that the interface states.
+     - low
+     - Test ports and resets have no port register.
+     - ``mxu_tb`` run core reset, which checks the reset timing at the ports
+       (planned). The scan shift simulation (planned).
+   * - L7
+     - Any register between the levels besides the channel stage and the
+       partition's port register makes the broadcast longer than two cycles
+       and the latency at the ports longer than 37 + G/4.
+     - low
+     - The channel stage at the half's midpoint is the only register between
+       the top's logic and a partition's port register, in both directions.
+     - ``mxu_tb`` run workload, which checks the latency of 37 + G/4 exactly
+       at each group size (planned). The check of the broadcast's register
+       stages (planned).
+   * - L8
+     - The top is flop-heavy (delay line, port and channel registers). A centre
+       region sized from the mean cell area would be overfull.
+     - low
+     - The centre region is sized from the top's measured cell area, and the
+       channel cells are counted apart.
+     - The floorplan check of the centre region's utilisation (planned).
+   * - L9
+     - A grid fed over all its top straps shows almost no drop, so the top's
+       2.5% share means nothing unless the feeds are modelled as pads. The
+       partition's 0.5% share rests on a logic power not yet known.
+     - low
+     - The feeds are modelled as pads on the M9 straps at a 50 um pitch, and
+       the partition's logic power is measured as soon as it is placed.
+     - The IR check of the sign-off run at each level, with the pads as
+       sources (planned). The IR split check (planned).

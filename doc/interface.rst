@@ -180,7 +180,7 @@ Rescale
 The FP16 scale *h* of the group and column has sign *sh*, exponent field *eh*
 and fraction *fh*. Its integer significand is q_h = 1024 + fh with exponent
 eh - 25 when eh > 0, and q_h = fh with exponent -24 when eh = 0. A scale with
-eh = 31 (Inf or NaN) makes that product a NaN.
+eh = 31 (Inf or NaN) makes that product a NaN, whatever *y* is.
 
 The product of the group for the column is the exact value
 y * q_h * 2^(eh' + E - 137), where eh' is the scale's exponent above, with
@@ -191,7 +191,7 @@ sign sign(y) xor sh. It is rounded once to an FP32 value:
   never wraps)
 - then a magnitude below 2^-126 becomes a zero of the same sign, and a
   magnitude of 2^128 or more becomes an infinity of the same sign
-- y = 0 gives +0
+- a product whose integer y * q_h is 0 (y = 0 or a zero scale) is +0
 
 Accumulation
 ~~~~~~~~~~~~
@@ -301,10 +301,12 @@ Malformed streams
    * - no ``wt_last`` on beat 1,279
      - the load completes all the same, and STATUS.wt_missing is set
    * - a row longer than 256 beats
-     - beat 256 ends the row as if ``act_last`` were set, and STATUS.row_long
-       is set; the next beat starts a new row
+     - its 256th beat ends the row as if ``act_last`` were set, and
+       STATUS.row_long is set; ``act_tile_end`` on that beat is ignored, and
+       the next beat starts a new row, which takes CONFIG again
    * - ``act_last`` inside a group
-     - that group ends with that beat and is computed as it stands, and
+     - that group ends with that beat and is computed from the beats it has
+       (E, S and the partials over those beats, scale word *g* as usual), and
        STATUS.group_short is set
    * - ``act_tile_end`` without ``act_last``
      - ignored

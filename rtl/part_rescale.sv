@@ -177,11 +177,11 @@ module part_rescale
     .gated_clk   (stage2_clk)
   );
 
-  // A zero y gives +0 whatever the scale's sign.
+  // A zero product (zero y or zero scale) gives +0 whatever the signs.
   always_ff @(posedge stage2_clk) begin
     stage2_product <= {11'd0, stage1_magnitude} * {23'd0, stage1_significand};
     stage2_exponent <= stage1_exponent;
-    stage2_sign <= stage1_sign & (stage1_magnitude != '0);
+    stage2_sign <= stage1_sign & (stage1_magnitude != '0) & (stage1_significand != '0);
     stage2_nan <= stage1_nan;
   end
 

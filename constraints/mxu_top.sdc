@@ -1,0 +1,118 @@
+# MODE
+# The flow times func with scan_en and scan_mode free, so that shift paths get
+# hold repair. Sign-off sets SIGNOFF_MODE for each of func and shift.
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE CLOCK
+set period [dict get {func 1250 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# RING CLOCK
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 300 [get_clocks ring_clk]
+
+# SHIFT
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]    ;# shift enable held high
+  set_case_analysis 1 [get_ports scan_mode]  ;# test mode held high
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs sit inside the partitions behind their port registers, so no path
+# of the top passes them and they need no derate here.
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# CLOCK CROSSINGS
+# The ring and the core exchange a four-phase request and acknowledge through
+# two-flop synchronisers, and the transfer word stands still while the request
+# is up. Each crossing is bounded to one core period, so that the word has
+# settled before the request is seen, and hold does not apply across it.
+set crossing_bound 1250
+# Core to ring, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Ring to core, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Core to ring, asynchronous
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Ring to core, asynchronous
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ASYNCHRONOUS RESETS
+# Each reset pin goes straight into its own domain's synchroniser. The bound
+# keeps the wire to the first stage short, and hold has no meaning there.
+# Core reset pin, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# Ring reset pin, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
+# Reset pins, asynchronous
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# WEIGHTS IN
+set_input_delay {*}$outside -max 550 [get_ports {wt_valid wt_data* wt_last}]
+set_input_delay {*}$outside -min 0 [get_ports {wt_valid wt_data* wt_last}]
+set_output_delay {*}$outside -max 550 [get_ports wt_ready]
+set_output_delay {*}$outside -min 0 [get_ports wt_ready]
+
+# ACTIVATIONS IN
+set_input_delay {*}$outside -max 500 [get_ports {act_valid act_data* act_last act_tile_end}]
+set_input_delay {*}$outside -min 0 [get_ports {act_valid act_data* act_last act_tile_end}]
+set_output_delay {*}$outside -max 500 [get_ports act_ready]
+set_output_delay {*}$outside -min 0 [get_ports act_ready]
+
+# RESULTS OUT
+set_input_delay {*}$outside -max 450 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_output_delay {*}$outside -max 450 [get_ports {res_valid res_data* res_last}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data* res_last}]
+
+# RING
+set_input_delay {*}$ring_outside -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# TEST
+# scan_en and scan_mode are static in functional use, so the top gives them no
+# share of the period there. The chains run at 100 MHz in shift, and chain 148
+# is the ring chain, on ring_clk.
+set test_enable_budget [dict get {func 0 shift 4000} $mode]
+set scan_budget [dict get {func 500 shift 4000} $mode]
+set_input_delay {*}$outside -max $test_enable_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 148} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
+
+set_input_delay {*}$ring_outside -max $scan_budget [get_ports {scan_in[148]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[148]}]
+set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[148]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[148]}]

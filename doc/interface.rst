@@ -359,6 +359,14 @@ through the ring. Data is 32 bits and unused bits read 0.
 
 Any other address reads 0 and ignores writes.
 
+Short groups
+------------
+
+The rescale unit of a partition takes eight cycles for a group. A group that
+``act_last`` cuts to fewer than eight beats is held at the delay line's exit,
+so that group ends leave the broadcast register at least eight cycles apart.
+Rows of well-formed streams (groups of 32 or more) never meet this hold.
+
 The ring
 --------
 
@@ -386,9 +394,12 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronised in its own domain. ``rst_n`` must stay low for at least eight
-``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk`` cycles.
-``scan_mode`` holds both internal resets inactive.
+synchronised in its own domain by two flip-flops. The internal reset is
+asserted from the second edge of the domain's clock after the pin falls until
+the second edge after it rises, so the logic is reset at that edge and runs
+from the third. ``rst_n`` must stay low for at least eight ``clk`` cycles, and
+``ring_rst_n`` for at least four ``ring_clk`` cycles. ``scan_mode`` holds both
+internal resets inactive.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +418,10 @@ synchronised in its own domain. ``rst_n`` must stay low for at least eight
      - The ring stage and the transfer word are cleared, and an open access is
        dropped with no response. A write whose request had already reached the
        core has been made, and one that had not is never made. The core keeps
-       its registers and its traffic. ``ring_out_valid`` is 0 during the
-       reset, and packets that arrive then are lost.
+       its registers and its traffic. ``ring_out_valid`` is 0 while the
+       internal reset is asserted, and a packet presented at a ring edge from
+       the second after the fall to the second after the rise is lost. A
+       packet presented at the third edge after the rise is served.
    * - both
      - as each alone
 

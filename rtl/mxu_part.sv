@@ -298,11 +298,11 @@ module mxu_part
   // The address register loads on beat_valid, the read register on stage_valid[2]
   // and the column sum register on stage_valid[4].
   read_register_depth : assert property (
-    @(posedge clk) disable iff (reset) stage_valid[2] == $past(beat_valid, 2)
+    @(posedge clk) disable iff (reset !== 1'b0) stage_valid[2] == $past(beat_valid, 2)
   );
 
   product_register_depth : assert property (
-    @(posedge clk) disable iff (reset) stage_valid[4] == $past(beat_valid, 4)
+    @(posedge clk) disable iff (reset !== 1'b0) stage_valid[4] == $past(beat_valid, 4)
   );
 
 endmodule

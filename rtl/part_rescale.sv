@@ -261,7 +261,7 @@ module part_rescale
 
   // A group finishes only after the previous one has sent its last column.
   rescale_free : assert property (
-    @(posedge clk) disable iff (reset) load |-> !busy || column == 3'(COLUMNS - 1)
+    @(posedge clk) disable iff (reset !== 1'b0) load |-> !busy || column == 3'(COLUMNS - 1)
   );
 
 endmodule

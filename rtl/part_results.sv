@@ -105,7 +105,7 @@ module part_results
 
   // The issue rule holds a third row back until one is released.
   no_overflow : assert property (
-    @(posedge clk) disable iff (reset) row_done |-> row_count != 2'd2 || row_freed
+    @(posedge clk) disable iff (reset !== 1'b0) row_done |-> row_count != 2'd2 || row_freed
   );
 
 endmodule

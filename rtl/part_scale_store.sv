@@ -123,7 +123,7 @@ module part_scale_store (
 
   // A complete word is written before the next one is assembled over it.
   word_kept : assert property (
-    @(posedge clk) disable iff (reset) word_arrives |-> !(word_pending && !word_write)
+    @(posedge clk) disable iff (reset !== 1'b0) word_arrives |-> !(word_pending && !word_write)
   );
 
 endmodule

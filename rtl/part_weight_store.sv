@@ -77,7 +77,7 @@ module part_weight_store (
 
   // The load side keeps off the buffer that rows are reading.
   read_write_apart : assert property (
-    @(posedge clk) disable iff (reset) !(read_valid && write_valid && read_buffer == write_buffer)
+    @(posedge clk) disable iff (reset !== 1'b0) !(read_valid && write_valid && read_buffer == write_buffer)
   );
 
 endmodule

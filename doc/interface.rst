@@ -246,7 +246,11 @@ A tile goes into the load buffer, which starts as buffer 0. The beat with index
 1,279 completes the load: that buffer becomes loaded and the load buffer
 changes to the other one. ``wt_ready`` is low while the load buffer is loaded,
 and a load into the buffer that rows are reading waits for that buffer to be
-freed.
+freed. ``wt_ready`` is a register: it falls for one cycle after beat 1,278 is
+taken whenever the other buffer is loaded, even if beat 1,279 does not come in
+the next cycle. A released buffer becomes free five edges after the broadcast
+register takes the tile-end row's last beat, after the partitions' last reads
+of it.
 
 Rows
 ~~~~
@@ -258,14 +262,21 @@ the configuration register at the row's first beat and hold for the whole row.
 Group *g* of the row is beats g*G/4 to (g+1)*G/4 - 1, beat *j* reads weight row
 *j* of the compute buffer, and group *g* uses scale word *g*.
 
-The compute buffer starts as buffer 0. A row's first beat is accepted only when
-the compute buffer is loaded and fewer than two rows are in flight. A row is in
-flight from its first beat until its last result beat is taken on the result
-stream. A row with ``act_tile_end`` set on its last beat releases the compute
+The activation port register is followed by a skid buffer of two beats, and
+``act_ready`` is a register that is high while the port register and the skid
+buffer together have room for the beat that may arrive next. No pin feeds any
+logic but its port register. The compute buffer starts as buffer 0. A row's
+first beat leaves the skid buffer for the unpacker only when the compute buffer
+is loaded and fewer than two rows are in flight; the beats behind it wait, and
+``act_ready`` falls once the skid buffer is full. A row is in flight from the
+edge at which its first beat leaves the skid buffer until its last result beat
+is taken on the result stream. With no wait the skid buffer is passed in the
+same cycle, so a beat taken at edge 0 is in the unpack register at edge 1. A
+row with ``act_tile_end`` set on its last beat releases the compute
 buffer: the next row reads the other buffer, and the released one becomes free
 for a load once the row's last weight and scale reads are done.
 
-The delay line holds one group plus four beats. A group starts to leave once its
+The delay line holds one group. A group starts to leave once its
 last beat has entered, whatever gaps the input had, and it drains with no
 further input. There are no stalls at group boundaries. With a loaded tile, a
 free result slot and ``res_ready`` high, a row of 256 beats is accepted in 256
@@ -276,7 +287,10 @@ Results
 
 A row gives 32 result beats. Beat *b* carries column 2b in bits 31:0 and column
 2b+1 in bits 63:32, and ``res_last`` is set on beat 31. Rows leave in the order
-they arrived.
+they arrived. ``res_valid``, ``res_data`` and ``res_last`` come from the result
+port register, which holds its beat until it is taken. ``res_ready`` is that
+register's enable, so it is the one pin that reaches logic other than a port
+register (the register's hold multiplexer); its registered copy counts rows.
 
 Latency
 ~~~~~~~
@@ -357,7 +371,9 @@ through the ring. Data is 32 bits and unused bits read 0.
      - 31:0
      - 0
 
-Any other address reads 0 and ignores writes.
+Any other address reads 0 and ignores writes. When a STATUS bit is set by an
+event in the same cycle as a write clears it, the bit is set. ROWS counts a
+row one edge after its last result beat is taken.
 
 Short groups
 ------------
@@ -413,7 +429,9 @@ internal resets inactive.
        after ``rst_n`` falls until at least five edges after it rises, and no
        beat is taken in that time. The ring keeps running. A ring access that
        is open is made after the reset ends, on the reset registers, and its
-       response is sent then.
+       response is sent then. An access that the core had already made before
+       the reset keeps its answer, because the acknowledge and the read data
+       are held through the reset.
    * - ``ring_rst_n`` alone
      - The ring stage and the transfer word are cleared, and an open access is
        dropped with no response. A write whose request had already reached the

@@ -258,7 +258,8 @@ Rows
 A row is a sequence of activation beats that ends with ``act_last``. Beat *j*
 of a row carries K positions 4j to 4j+3. The row's length K must be a multiple
 of the group size and at most 1,024. The format and group size are taken from
-the configuration register at the row's first beat and hold for the whole row.
+the configuration register as it stands in the cycle after the row's first
+beat is taken at the port, and hold for the whole row.
 Group *g* of the row is beats g*G/4 to (g+1)*G/4 - 1, beat *j* reads weight row
 *j* of the compute buffer, and group *g* uses scale word *g*.
 
@@ -289,13 +290,15 @@ A row gives 32 result beats. Beat *b* carries column 2b in bits 31:0 and column
 2b+1 in bits 63:32, and ``res_last`` is set on beat 31. Rows leave in the order
 they arrived. ``res_valid``, ``res_data`` and ``res_last`` come from the result
 port register, which holds its beat until it is taken. ``res_ready`` is that
-register's enable, so it is the one pin that reaches logic other than a port
-register (the register's hold multiplexer); its registered copy counts rows.
+register's enable and the read enable of the collector queue behind it, so it
+is the one pin that reaches logic other than a port register; its registered
+copy counts rows.
 
 Latency
 ~~~~~~~
 
-From an idle block (no earlier row in flight, ``res_ready`` high), if the row's
+For a well-formed row from an idle block (no earlier row in flight,
+``res_ready`` high), if the row's
 last activation beat is taken at edge 0, ``res_valid`` of its first result beat
 is first high after edge 37 + G/4: edge 45 for groups of 32, 53 for 64 and 69
 for 128. This is the read latency of the 256x128 design seen at the ports, and

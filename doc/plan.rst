@@ -20,8 +20,10 @@ finds its largest exponent. At the line's exit every element is shifted to a
 broadcast register then sends about 80 bits a cycle to all eight partitions
 (the ``bc_`` ports in the *Wavelet-MXU interface*, section "Partition ports").
 
-The delay line is a FIFO of G/4 beats plus four skid entries, which absorb the
-beats that arrive while the registered ``act_ready`` falls. A group starts to
+The activation port register is followed by a skid buffer of two beats, which
+holds the beats that arrive while the registered ``act_ready`` falls, and where
+a row's first beat waits for its tile and a result slot. The delay line behind
+it is a FIFO of one group (32 entries at groups of 128). A group starts to
 leave once its last beat has entered, whatever gaps the input had, and the line
 drains without further input, so the last row of a workload completes.
 

@@ -130,7 +130,6 @@ module mxu_top
   logic         started;
   logic         tile_release;
   logic         compute_loaded;
-  logic         other_loaded;
   logic         wt_beat_valid;
   logic [255:0] wt_beat_data;
   logic         wt_beat_last;
@@ -183,7 +182,6 @@ module mxu_top
     .load_buffer    (load_buffer),
     .compute_buffer (compute_buffer),
     .compute_loaded (compute_loaded),
-    .other_loaded   (other_loaded),
     .wt_early       (wt_early),
     .wt_missing     (wt_missing)
   );
@@ -232,10 +230,17 @@ module mxu_top
   );
 
   // ACTIVATIONS
-  logic        act_beat_valid;
-  logic [63:0] act_beat_data;
-  logic        act_beat_last;
-  logic        act_beat_tile_end;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_last;
+  logic        port_tile_end;
+  logic        exit_valid;
+  logic [63:0] exit_data;
+  logic        exit_last;
+  logic        exit_tile_end;
+  logic [3:0]  exit_config;
+  logic        exit_take;
+  logic        line_room;
   logic        act_beat_first;
   logic [7:0]  act_beat_index;
 
@@ -248,22 +253,41 @@ module mxu_top
     .act_last      (act_last),
     .act_tile_end  (act_tile_end),
     .act_ready     (act_ready),
-    .beat_valid    (act_beat_valid),
-    .beat_data     (act_beat_data),
-    .beat_last     (act_beat_last),
-    .beat_tile_end (act_beat_tile_end)
+    .beat_valid    (port_valid),
+    .beat_data     (port_data),
+    .beat_last     (port_last),
+    .beat_tile_end (port_tile_end)
+  );
+
+  top_act_skid u_act_skid (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .started       (started),
+    .config_value  (config_value),
+    .port_valid    (port_valid),
+    .port_data     (port_data),
+    .port_last     (port_last),
+    .port_tile_end (port_tile_end),
+    .take          (exit_take),
+    .act_ready     (act_ready),
+    .exit_valid    (exit_valid),
+    .exit_data     (exit_data),
+    .exit_last     (exit_last),
+    .exit_tile_end (exit_tile_end),
+    .exit_config   (exit_config)
   );
 
   top_row_issue u_row_issue (
     .clk            (clk),
     .reset          (reset),
-    .act_valid      (act_valid),
-    .act_last       (act_last),
-    .act_tile_end   (act_tile_end),
+    .exit_valid     (exit_valid),
+    .exit_last      (exit_last),
+    .exit_tile_end  (exit_tile_end),
     .compute_loaded (compute_loaded),
-    .other_loaded   (other_loaded),
     .row_done       (row_done),
-    .act_ready      (act_ready),
+    .line_room      (line_room),
+    .take           (exit_take),
     .started        (started),
     .tile_release   (tile_release),
     .beat_first     (act_beat_first),
@@ -279,16 +303,17 @@ module mxu_top
   logic            unpacked_group_last;
   logic            unpacked_row_last;
   logic            unpacked_tile_end;
+  logic            unpacked_short;
 
   top_unpack u_unpack (
     .clk                  (clk),
     .reset                (reset),
     .scan_en              (scan_en),
-    .config_value         (config_value),
-    .beat_valid           (act_beat_valid),
-    .beat_data            (act_beat_data),
-    .beat_last            (act_beat_last),
-    .beat_tile_end        (act_beat_tile_end),
+    .config_value         (exit_config),
+    .beat_valid           (exit_take),
+    .beat_data            (exit_data),
+    .beat_last            (exit_last),
+    .beat_tile_end        (exit_tile_end),
     .beat_first           (act_beat_first),
     .beat_index           (act_beat_index),
     .unpacked_valid       (unpacked_valid),
@@ -300,6 +325,7 @@ module mxu_top
     .unpacked_group_last  (unpacked_group_last),
     .unpacked_row_last    (unpacked_row_last),
     .unpacked_tile_end    (unpacked_tile_end),
+    .unpacked_short       (unpacked_short),
     .row_long             (row_long),
     .group_short          (group_short)
   );
@@ -328,6 +354,8 @@ module mxu_top
     .unpacked_group_last  (unpacked_group_last),
     .unpacked_row_last    (unpacked_row_last),
     .unpacked_tile_end    (unpacked_tile_end),
+    .unpacked_short       (unpacked_short),
+    .line_room            (line_room),
     .line_valid           (line_valid),
     .line_sign            (line_sign),
     .line_significand     (line_significand),

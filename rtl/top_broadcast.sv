@@ -58,4 +58,14 @@ module top_broadcast (
     bc_special <= aligned_special;
   end
 
+  // CHECKS
+  logic group_end;
+
+  assign group_end = bc_valid & bc_group_last;
+
+  group_ends_apart : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) group_end |-> !($past(group_end, 1) || $past(group_end, 2)
+      || $past(group_end, 3) || $past(group_end, 4) || $past(group_end, 5) || $past(group_end, 6) || $past(group_end, 7))
+  );
+
 endmodule

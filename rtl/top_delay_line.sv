@@ -12,6 +12,8 @@ module top_delay_line (
   input  logic            unpacked_group_last,
   input  logic            unpacked_row_last,
   input  logic            unpacked_tile_end,
+  input  logic            unpacked_short,
+  output logic            line_room,          // a beat entering the unpack register now will fit
   output logic            line_valid,
   output logic [3:0]      line_sign,
   output logic [3:0][7:0] line_significand,
@@ -26,9 +28,9 @@ module top_delay_line (
 
   // While the head group is incomplete it is the only group in the line, and
   // a complete head drains a beat every cycle while at most one enters, so 32
-  // entries hold a group of 128. act_ready never waits on the line, so the
-  // line needs no skid entries behind it.
+  // entries hold a group of 128. Only a held short group can stop the drain.
   localparam int ENTRIES = 32;
+  localparam logic [2:0] GROUP_CYCLES = 3'd7;   // cycles after a group end in which the next one is held
 
   typedef struct packed {
     logic [3:0]      sign;
@@ -72,6 +74,7 @@ module top_delay_line (
   logic       group_pop;
   logic [7:0] group_exponent [8];
   logic       group_flag [8];
+  logic       group_held [8];         // fewer than eight beats, may be held at the exit
 
   assign group_push = unpacked_valid & unpacked_group_last;
 
@@ -79,6 +82,7 @@ module top_delay_line (
     if (group_push) begin
       group_exponent[group_write_pointer] <= group_max;
       group_flag[group_write_pointer] <= group_special;
+      group_held[group_write_pointer] <= unpacked_short;
     end
   end
 
@@ -96,11 +100,14 @@ module top_delay_line (
 
   // ENTRIES
   logic [5:0] write_pointer;       // bit 5 tells a full line from an empty one
-  logic [5:0] read_pointer;        // binary copy of the head, for the checks
+  logic [5:0] read_pointer;        // binary copy of the head
   logic       write;
   logic       read;
+  logic [5:0] occupancy;
   entry_t     written;
   entry_t     entry [ENTRIES];
+
+  assign occupancy = write_pointer - read_pointer;
 
   assign write = unpacked_valid;
   assign written.sign = unpacked_sign;
@@ -152,8 +159,9 @@ module top_delay_line (
   entry_t     head;
   logic [7:0] head_exponent;
   logic       next_first;
+  logic       hold;
 
-  assign read = group_count != 4'd0;
+  assign read = group_count != 4'd0 & ~hold;
 
   always_comb begin
     head = '0;
@@ -164,6 +172,42 @@ module top_delay_line (
 
   assign head_exponent = group_exponent[group_read_pointer];
   assign group_pop = read & head.group_last;
+
+  // SHORT GROUPS
+  // A group's last beat waits at the head until eight cycles have passed since
+  // the previous group end left, because each partition's rescale unit takes
+  // eight cycles a group. Groups of eight beats or more never wait.
+  logic [2:0] end_wait;
+  logic [1:0] short_groups;
+  logic       short_ahead;
+  logic [6:0] filled;
+
+  assign hold = head.group_last & (end_wait != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      end_wait <= '0;
+    end else if (group_pop) begin
+      end_wait <= GROUP_CYCLES;
+    end else if (end_wait != 3'd0) begin
+      end_wait <= end_wait - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      short_groups <= '0;
+    end else begin
+      short_groups <= short_groups + {1'b0, group_push & unpacked_short}
+        - {1'b0, group_pop & group_held[group_read_pointer]};
+    end
+  end
+
+  // Without a short group ahead a full line always drains, so the room check
+  // applies only behind one. It counts no read, to stay off the hold's path.
+  assign short_ahead = (short_groups != 2'd0) | (unpacked_valid & unpacked_short);
+  assign filled = {1'b0, occupancy} + {6'd0, unpacked_valid};
+  assign line_room = ~short_ahead | (filled < 7'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -214,16 +258,20 @@ module top_delay_line (
   end
 
   // CHECKS
-  logic [5:0] occupancy;
-
-  assign occupancy = write_pointer - read_pointer;
-
   head_pointers_agree : assert property (
     @(posedge clk) disable iff (reset !== 1'b0) read_select == ENTRIES'(1) << read_pointer[4:0]
   );
 
   full_line_never_written : assert property (
     @(posedge clk) disable iff (reset !== 1'b0) write && !read |-> occupancy < 6'(ENTRIES)
+  );
+
+  only_short_groups_held : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) hold && group_count != 4'd0 |-> group_held[group_read_pointer]
+  );
+
+  short_groups_counted : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) !(short_groups == 2'd3 && group_push && unpacked_short)
   );
 
   descriptors_never_overflow : assert property (

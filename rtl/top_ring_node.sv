@@ -30,8 +30,14 @@ module top_ring_node (
   logic [3:0]  in_addr;
   logic [31:0] in_data;
 
+  // Only the valid bit is reset, so a packet presented while the ring is in
+  // reset is lost.
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
+    if (ring_reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= ring_in_valid;
+    end
     in_done <= ring_in_done;
     in_write <= ring_in_write;
     in_hop <= ring_in_hop;

@@ -1,17 +1,17 @@
-// Row issue rule, rows in flight and the registered activation ready.
+// Row issue rule, row framing and rows in flight at the skid buffer's exit.
 module top_row_issue (
   input  logic       clk,
   input  logic       reset,
-  input  logic       act_valid,
-  input  logic       act_last,
-  input  logic       act_tile_end,
+  input  logic       exit_valid,          // the skid buffer offers a beat
+  input  logic       exit_last,
+  input  logic       exit_tile_end,
   input  logic       compute_loaded,      // the compute buffer holds a tile
-  input  logic       other_loaded,        // the other buffer holds a tile
   input  logic       row_done,            // a row's last result beat was taken
-  output logic       act_ready,
+  input  logic       line_room,           // the delay line can take one more beat
+  output logic       take,                // the offered beat enters the unpack register
   output logic       started,             // the block and its partitions are out of reset
-  output logic       tile_release,        // a row's last beat with act_tile_end is taken now
-  output logic       beat_first,          // of the beat in the port register
+  output logic       tile_release,        // a tile-end row's last beat enters the unpack register
+  output logic       beat_first,          // of the offered beat
   output logic [7:0] beat_index
 );
 
@@ -29,66 +29,41 @@ module top_row_issue (
 
   assign started = start_delay[2];
 
-  // ROW POSITION
-  logic       expect_first;
-  logic [7:0] next_index;
-  logic       taken;
-  logic       row_end;
+  // ISSUE
+  // A row whose last result beat was taken at the last edge no longer counts.
+  logic [1:0] rows_in_flight;
+  logic       slot_free;
   logic       row_start;
 
-  assign taken = act_valid & act_ready;
-  assign row_end = act_last | (next_index == 8'd255);
-  assign row_start = taken & expect_first;
-  assign tile_release = taken & act_last & act_tile_end;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      expect_first <= 1'b1;
-      next_index <= '0;
-    end else if (taken) begin
-      expect_first <= row_end;
-      next_index <= row_end ? 8'd0 : next_index + 8'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_first <= expect_first;
-    beat_index <= next_index;
-  end
-
-  // ROWS IN FLIGHT
-  logic [1:0] rows_in_flight;
-  logic [1:0] flight_next;
-
-  assign flight_next = rows_in_flight + {1'b0, row_start} - {1'b0, row_done};
+  assign slot_free = rows_in_flight != 2'd2 | row_done;
+  assign take = exit_valid & line_room & (~beat_first | (compute_loaded & slot_free));
+  assign row_start = take & beat_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rows_in_flight <= '0;
     end else begin
-      rows_in_flight <= flight_next;
+      rows_in_flight <= rows_in_flight + {1'b0, row_start} - {1'b0, row_done};
     end
   end
 
-  // READY
-  // The ready is computed from the state after this edge, including the beat
-  // on the pins now. A registered ready that saw only the port register would
-  // have to fall on every beat that might end a row, and a 256-beat row behind
-  // a row still in flight would then take twice as long.
-  logic first_next;
-  logic loaded_next;
+  // ROW POSITION
+  logic row_end;
 
-  assign first_next = taken ? row_end : expect_first;
-  assign loaded_next = tile_release ? other_loaded : compute_loaded;
+  assign row_end = exit_last | (beat_index == 8'd255);
+  assign tile_release = take & exit_last & exit_tile_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      act_ready <= 1'b0;
-    end else begin
-      act_ready <= started & (~first_next | (loaded_next & (flight_next < 2'd2)));
+      beat_first <= 1'b1;
+      beat_index <= '0;
+    end else if (take) begin
+      beat_first <= row_end;
+      beat_index <= row_end ? 8'd0 : beat_index + 8'd1;
     end
   end
 
+  // CHECKS
   at_most_two_rows : assert property (
     @(posedge clk) disable iff (reset !== 1'b0) rows_in_flight <= 2'd2
   );

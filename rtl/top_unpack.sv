@@ -19,6 +19,7 @@ module top_unpack (
   output logic            unpacked_group_last,
   output logic            unpacked_row_last,
   output logic            unpacked_tile_end,
+  output logic            unpacked_short,       // last beat of a group of fewer than eight beats
   output logic            row_long,
   output logic            group_short
 );
@@ -136,6 +137,7 @@ module top_unpack (
     unpacked_group_last <= group_full | row_end;
     unpacked_row_last <= row_end;
     unpacked_tile_end <= beat_last & beat_tile_end;
+    unpacked_short <= row_end & (place < 5'd7);
   end
 
 endmodule

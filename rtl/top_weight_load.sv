@@ -8,7 +8,7 @@ module top_weight_load
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic         beat_last,
-  input  logic         tile_release,       // a tile-end row's last beat is taken on the pins now
+  input  logic         tile_release,       // a tile-end row's last beat enters the unpack register now
   input  logic         bc_valid,
   input  logic         bc_tile_end,
   output logic         wt_ready,
@@ -22,7 +22,6 @@ module top_weight_load
   output logic         load_buffer,
   output logic         compute_buffer,
   output logic         compute_loaded,
-  output logic         other_loaded,
   output logic         wt_early,
   output logic         wt_missing
 );
@@ -119,7 +118,6 @@ module top_weight_load
   end
 
   assign compute_loaded = loaded[compute_buffer];
-  assign other_loaded = loaded[~compute_buffer];
 
   // READY
   // The beat on the pins now may be the tile's last one, and then the next

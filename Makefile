@@ -9,8 +9,8 @@ FLOW_THREADS := 6
 
 # KIT
 # ASAP7 at the slow corner. LVT comes first, since the first library sets the
-# units. SLVT is allowed on up to 35% of the cells, and the RVT buffers hold
-# the ports' driving cell.
+# units. SLVT is allowed on up to 35% of the cells. RVT is read only for the
+# ports' driving cell, which the constraints name, and no step may use it.
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -30,9 +30,10 @@ MACROS := fakeram7_128x64 fakeram7_64x256
 MACRO_LIBERTY := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
-# Flops without a scan twin, latches, and the smallest cells, which crowd
-# the pins. Synthesis also leaves scan flops to the swap after the floorplan.
-LAYOUT_DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+# Flops without a scan twin, latches, the smallest cells, which crowd the
+# pins, and RVT. Synthesis also leaves scan flops to the swap after the
+# floorplan.
+LAYOUT_DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
 export PLATFORM_DIR TECH_LEF CELL_LIBERTY CELL_LEFS MACRO_LIBERTY MACRO_LEFS
@@ -56,11 +57,24 @@ define content_stamp
   if [ ! -f $@ ] || [ "$$(cat $@)" != "$$digest" ]; then echo "$$digest" > $@; fi
 endef
 
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# merge_gds DEF, GDS, MACRO LEFS; the SRAMs have no layout of their own.
+define merge_gds
+@echo "GDS of $(1) in $(2)"
+@klayout -zz -r flow/lib/gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$(1) -rd gds_out=$(2).part \
+  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(3)" -rd cells="$(CELL_GDS)" -rd allow_empty='fakeram7_.*' \
+  > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+@grep -q "^wrote " $(2).log || { tail -n 20 $(2).log; exit 1; }
+@mv $(2).part $(2)
+endef
+
 KIT_SETTINGS = $(PLATFORM_DIR) $(CELL_LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(MACRO_LEFS) $(FLOW_THREADS)
 
 # PARTITION
 PART := $(BUILD)/mxu_part
-LAYOUT_COMMON := flow/lib/start.tcl flow/mxu_part/setup.tcl constraints/mxu_part.sdc
+LAYOUT_COMMON := flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc
 
 $(PART)/synth.stamp: FORCE
 	$(call content_stamp,$(PART_RTL) tools/synth.tcl constraints/mxu_part.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
@@ -76,7 +90,8 @@ $(PART)/2_floorplan.odb: $(PART)/floorplan.stamp
 	$(call layout_stage,mxu_part,flow/lib/floorplan.tcl,$(PART),2_floorplan)
 
 $(PART)/global.stamp: $(PART)/2_floorplan.odb FORCE
-	$(call content_stamp,$(PART)/2_floorplan.def $(LAYOUT_COMMON) flow/lib/global_place.tcl,$(KIT_SETTINGS))
+	$(call content_stamp,$(PART)/2_floorplan.def $(LAYOUT_COMMON) flow/lib/global_place.tcl \
+	  flow/lib/scan_stitch.tcl,$(KIT_SETTINGS))
 
 $(PART)/3_1_global.odb: $(PART)/global.stamp
 	$(call layout_stage,mxu_part,flow/lib/global_place.tcl,$(PART),3_1_global)
@@ -88,10 +103,67 @@ $(PART)/detail.stamp: $(PART)/3_1_global.odb FORCE
 $(PART)/3_2_detail.odb: $(PART)/detail.stamp
 	$(call layout_stage,mxu_part,flow/lib/detail_place.tcl,$(PART),3_2_detail)
 
+$(PART)/cts.stamp: $(PART)/3_2_detail.odb FORCE
+	$(call content_stamp,$(PART)/3_2_detail.def $(LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/mxu_part/clock.tcl \
+	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
+
+$(PART)/4_cts.odb: $(PART)/cts.stamp
+	$(call layout_stage,mxu_part,flow/lib/clock_tree.tcl,$(PART),4_cts)
+
+$(PART)/global_route.stamp: $(PART)/4_cts.odb FORCE
+	$(call content_stamp,$(PART)/4_cts.def $(LAYOUT_COMMON) flow/lib/global_route.tcl \
+	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
+
+$(PART)/5_1_global_route.odb: $(PART)/global_route.stamp
+	$(call layout_stage,mxu_part,flow/lib/global_route.tcl,$(PART),5_1_global_route)
+
+$(PART)/route.stamp: $(PART)/5_1_global_route.odb FORCE
+	$(call content_stamp,$(PART)/5_1_global_route.def $(LAYOUT_COMMON) flow/lib/detail_route.tcl,$(KIT_SETTINGS))
+
+$(PART)/5_2_route.odb: $(PART)/route.stamp
+	$(call layout_stage,mxu_part,flow/lib/detail_route.tcl,$(PART),5_2_route)
+
+$(PART)/eco.stamp: $(PART)/5_2_route.odb FORCE
+	$(call content_stamp,$(PART)/5_2_route.def $(LAYOUT_COMMON) flow/lib/route_eco.tcl flow/mxu_part/eco.tcl \
+	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
+
+$(PART)/5_3_eco.odb: $(PART)/eco.stamp
+	$(call layout_stage,mxu_part,flow/lib/route_eco.tcl,$(PART),5_3_eco)
+
+$(PART)/finish.stamp: $(PART)/5_3_eco.odb FORCE
+	$(call content_stamp,$(PART)/5_3_eco.def $(LAYOUT_COMMON) flow/lib/finish.tcl,$(KIT_SETTINGS))
+
+$(PART)/final.odb: $(PART)/finish.stamp
+	$(call layout_stage,mxu_part,flow/lib/finish.tcl,$(PART),final)
+
+# GDS
+# The routed DEF with the cells' own layouts, merged by KLayout with the
+# platform's layer map. The SRAMs have no layout and stay empty.
+$(PART)/gds.stamp: $(PART)/final.odb FORCE
+	$(call content_stamp,$(PART)/final.def flow/lib/gds.py,$(KLAYOUT_TECH) $(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(PART)/final.gds: $(PART)/gds.stamp
+	$(call merge_gds,$(PART)/final.def,$@,$(MACRO_LEFS))
+
+# TIMING ON THE ROUTED PARTITION
+# Each mode in a session of its own, on extracted wires.
+$(PART)/final_timing_%.txt: export SIGNOFF_MODE = $*
+$(PART)/final_timing_%.txt: $(PART)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,mxu_part,flow/lib/final_timing.tcl,$(PART),final_timing_$*)
+	@head -n 7 $@
+
+timing-part: $(PART)/final_timing_func.txt $(PART)/final_timing_shift.txt
+
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/2_floorplan.odb
 global-part: $(PART)/3_1_global.odb
 place-part: $(PART)/3_2_detail.odb
+cts-part: $(PART)/4_cts.odb
+global-route-part: $(PART)/5_1_global_route.odb
+route-part: $(PART)/5_2_route.odb
+eco-part: $(PART)/5_3_eco.odb
+finish-part: $(PART)/final.odb
+gds-part: $(PART)/final.gds
 
 # FLOORPLAN AND SCAN TARGETS
 # Cells are held out of the macros' halos only once they are legalised.
@@ -108,6 +180,26 @@ $(PART)/targets_%.txt: $(PART)/targets_%.stamp
 
 check-part: $(PART)/targets_3_2_detail.txt
 
+# SCAN SHIFT
+# A pattern through every chain of the routed netlist in shift mode, with
+# the cells' models from their Liberty.
+SHIFT_MODELS := sim/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/macros/fakeram7_*.sv))
+
+# scan_shift TOP, NETLIST, CHAIN RECORD, WORK FOLDER, OTHER OPTIONS
+define scan_shift
+@echo "scan shift of $(1) in $(4)"
+@python3 scripts/scan_shift.py --top $(1) --netlist $(2) --chains $(3) --work $(4) \
+  --liberty $(CELL_LIBERTY) --models $(SHIFT_MODELS) --threads $(FLOW_THREADS) $(5) > $(4).txt 2>&1 \
+  || { tail -n 20 $(4).txt; exit 1; }
+@tail -n 1 $(4).txt
+endef
+
+$(PART)/scan_shift.passed: $(PART)/final.odb scripts/scan_shift.py $(SHIFT_MODELS)
+	$(call scan_shift,mxu_part,$(PART)/final.v,$(PART)/scan_chains.tsv,$(PART)/scan_shift,)
+	@touch $@
+
+scan-shift-part: $(PART)/scan_shift.passed
+
 # EQUIVALENCE
 # The netlist of the last stage that CI runs, against the RTL, with scan_en
 # held at 0 and the scan outputs taken off both sides.
@@ -123,6 +215,44 @@ $(PART_EQUIVALENCE)/passed: $(PART)/equivalence.stamp
 	@touch $@
 
 equivalence-part: $(PART_EQUIVALENCE)/passed
+
+# PARTITION VIEWS
+# The top sees each partition as a block: the abstract and one Liberty view
+# a corner, written from the routed partition. The views' constraints leave
+# out the port driving cell, which would be counted into every arc, and the
+# derates, which the top applies itself. PART_VIEW_STAGE=3_2_detail gives
+# early views of the placed partition.
+PART_VIEWS := $(PART)/views
+PART_VIEW_STAGE ?= final
+PART_LEF := $(PART_VIEWS)/mxu_part.lef
+PART_LIBERTY := $(PART_VIEWS)/mxu_part_slow.lib
+VIEW_CORNERS := slow typical fast
+CORNER_LIBERTY_slow := $(CELL_LIBERTY)
+CORNER_LIBERTY_typical := $(subst _SS_,_TT_,$(CELL_LIBERTY))
+CORNER_LIBERTY_fast := $(subst _SS_,_FF_,$(CELL_LIBERTY))
+export PART_LEF PART_LIBERTY
+
+$(PART_VIEWS)/views.stamp: $(PART)/$(PART_VIEW_STAGE).odb FORCE
+	$(call content_stamp,$(PART)/$(PART_VIEW_STAGE).def constraints/mxu_part.sdc flow/lib/block_views.tcl,$(KIT_SETTINGS) $(PART_VIEW_STAGE) $(LAYOUT_VERSION))
+
+$(PART_VIEWS)/mxu_part.sdc: $(PART_VIEWS)/views.stamp
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/mxu_part.sdc > $@
+
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_NAME = mxu_part_$*
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_CELL = mxu_part
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_LIBERTY = $(CORNER_LIBERTY_$*) $(MACRO_LIBERTY)
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_ODB = $(PART)/$(PART_VIEW_STAGE).odb
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_ROUTED = $(if $(filter final,$(PART_VIEW_STAGE)),1,0)
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_SDC = $(PART_VIEWS)/mxu_part.sdc
+$(PART_VIEWS)/mxu_part_%.lib: export VIEW_LIB = $@
+$(PART_VIEWS)/mxu_part_slow.lib: export VIEW_LEF = $(PART_LEF)
+$(PART_VIEWS)/mxu_part_%.lib: $(PART_VIEWS)/mxu_part.sdc
+	$(call layout_stage,mxu_part,flow/lib/block_views.tcl,$(PART_VIEWS),mxu_part_$*)
+
+$(PART_LEF): $(PART_LIBERTY)
+	@test -f $@
+
+views-part: $(PART_LEF) $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
 
 # PICTURES
 # picture LEVEL, DEF, PNG, LEFS
@@ -151,7 +281,7 @@ ci-part: $(PART)/3_1_global.odb $(PART)/targets_3_1_global.txt $(PART_EQUIVALENC
 
 ci: ci-part $(CI_TARGETS)
 
-all: place-part check-part equivalence-part pictures $(ALL_TARGETS)
+all: place-part check-part equivalence-part gds-part views-part timing-part scan-shift-part pictures $(ALL_TARGETS)
 
 clean-part:
 	rm -rf $(PART)
@@ -159,4 +289,4 @@ clean-part:
 FORCE:
 
 .PHONY: all ci ci-part pictures synth-part floorplan-part global-part place-part check-part \
-  equivalence-part clean-part FORCE
+  equivalence-part views-part cts-part global-route-part route-part eco-part finish-part gds-part timing-part scan-shift-part clean-part FORCE

@@ -53,20 +53,26 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core, asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# ASYNCHRONOUS RESETS
-# Each reset pin goes straight into its own domain's synchroniser. The bound
-# keeps the wire to the first stage short, and hold has no meaning there.
-# Core reset pin, bounded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# Ring reset pin, bounded
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
-# Reset pins, asynchronous
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
+
+# ASYNCHRONOUS RESETS
+# Each reset pin goes straight into the first stage of its own domain's
+# synchroniser. The input delay of 0 only makes the pin a start point, so that
+# the first stage is timed at all. The bound then replaces the clock's setup
+# check and keeps the wire to the first stage short.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Core reset pin, asynchronous to clk, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+# Ring reset pin, asynchronous to ring_clk, bounded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
+# Core reset pin, no hold check: the pin may change at any time against clk
+set_false_path -hold -from [get_ports rst_n]
+# Ring reset pin, no hold check: the pin may change at any time against ring_clk
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # WEIGHTS IN
 set_input_delay {*}$outside -max 550 [get_ports {wt_valid wt_data* wt_last}]

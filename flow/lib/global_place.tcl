@@ -1,6 +1,14 @@
 source flow/lib/start.tcl
 open_stage 2_floorplan
 
+# FIRST PLACEMENT
+# A placement without timing gives the flops the places that the scan chains
+# are stitched by.
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# SCAN CHAINS
+source flow/lib/scan_stitch.tcl
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own next to its pin.
 buffer_ports -inputs -outputs
@@ -9,13 +17,16 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
+# REPAIR
+# Long wires (the top's channel hops run up to 250 um) and slow edges are
+# buffered here, ahead of timing at placement. New buffers join no fence.
+estimate_parasitics -placement
+repair_design
+
 # CHECKS
 # The stage fails on an unconstrained endpoint, a macro or tap that is placed
 # illegally and a supply net that is not joined up.
-estimate_parasitics -placement
-check_setup -verbose > $results/3_1_global_check_setup.txt
-stop_on {[file size $results/3_1_global_check_setup.txt] > 0} \
-  "check_setup found faults in the constraints, see 3_1_global_check_setup.txt"
+check_constraints $results/3_1_global_check_setup.txt
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $results/3_1_global_grid_$net.txt
 }

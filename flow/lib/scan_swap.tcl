@@ -30,6 +30,11 @@ foreach name $flops {
   }
 
   # Remake the instance on the twin, because swapMaster needs equal pins.
+  # It keeps its group (a fence), its place and its status.
+  set group [$inst getGroup]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -39,6 +44,14 @@ foreach name $flops {
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  if {$status ne "NONE"} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
   foreach {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }

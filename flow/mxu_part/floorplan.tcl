@@ -16,10 +16,9 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
-# CORE SIZE
-# The height is the top's partition row. The width gives the planned
-# utilisation of cells, taps and macros over the core. A flop counts at the
-# size of its scan twin, because the swap follows the floorplan.
+# CELL AREA
+# A flop counts at the size of its scan twin, because the swap follows the
+# floorplan.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,19 +34,48 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-
-set core_height [expr {$die_height - 2 * $core_margin}]
 set tap_master_area [expr {[microns [[$db findMaster $tap_master] getWidth]] * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $core_utilisation / $core_height}]
-foreach pass {1 2} {
-  # A tap every tap distance in each row, and one at each row end
-  set tap_area [expr {$core_height / $row_height * ($core_width / $tap_distance + 2) * $tap_master_area}]
-  set core_width [expr {($cell_area + $macro_area + $tap_area) / $core_utilisation / $core_height}]
+
+# Core width for a core height, at the planned utilisation of cells, taps
+# and macros over the core. A row holds a tap every tap distance and an
+# endcap at each end.
+proc core_width_for {core_height} {
+  global cell_area macro_area tap_master_area core_utilisation row_height tap_distance site_width
+  set core_width [expr {($cell_area + $macro_area) / $core_utilisation / $core_height}]
+  foreach pass {1 2 3} {
+    set tap_area [expr {$core_height / $row_height * ($core_width / $tap_distance + 2) * $tap_master_area}]
+    set core_width [expr {($cell_area + $macro_area + $tap_area) / $core_utilisation / $core_height}]
+  }
+  snap_up $core_width [expr {4 * $site_width}]
 }
-set core_width [snap_up $core_width [expr {4 * $site_width}]]
-set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "Core size: cells %.1f um2, macros %.1f um2, taps about %.1f um2, core %.2f x %.2f, die %.2f x %.2f" \
-  $cell_area $macro_area $tap_area $core_width $core_height $die_width $die_height]
+
+# OUTLINE
+# The top's die is the partition's height plus both channels high, and eight
+# partitions, the centre region and the gaps long. The centre is as high as
+# a partition, so a taller partition shortens both. The partition takes the
+# fewest rows for which the die is 6:1 or longer in height, and the top
+# widens its end gaps by what is left. Snapping the partitions' origins to
+# their grid may take up to one grid step each.
+set top_bottom [snap_down $channel_height $part_grid]
+set column_height [expr {4 * [microns [[$db findMaster fakeram7_128x64] getHeight]] + 3 * $macro_gap_y}]
+set core_rows [expr {int(ceil($column_height / $row_height))}]
+while 1 {
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set core_width [core_width_for $core_height]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set centre_width [snap_up [expr {$centre_cell_area / $centre_utilisation / $die_height}] $site_width]
+  set top_height [snap_down [expr {$top_bottom + $die_height + $channel_height}] $row_height]
+  set top_width [expr {$gap_count * $part_gap + $part_count * ($die_width + $part_grid) + $centre_width}]
+  if {$top_width <= $die_aspect * $top_height} {
+    break
+  }
+  incr core_rows
+}
+puts [format "Core size: cells %.1f um2, macros %.1f um2, core %.3f x %.3f, die %.3f x %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: top die %.1f x %.3f (%.3f:1 wanted), centre %.3f wide, %.1f um left to the end gaps" \
+  [expr {$die_aspect * $top_height}] $top_height $die_aspect $centre_width [expr {$die_aspect * $top_height - $top_width}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -75,15 +103,15 @@ foreach inst [$block getInsts] {
 stop_on {[llength $weight_macros] != 8} "expected 8 weight macros, found [llength $weight_macros]"
 set weight_width [microns [[[lindex $weight_macros 0] getMaster] getWidth]]
 set weight_height [microns [[[lindex $weight_macros 0] getMaster] getHeight]]
-set column_bottom [snap_down [expr {$core_top - 4 * $weight_height}] $track_grid]
-set column_top [expr {$column_bottom + 4 * $weight_height}]
+set column_bottom [snap_down [expr {$core_top - 4 * $weight_height - 3 * $macro_gap_y}] $track_grid]
+set column_top [expr {$column_bottom + 4 * $weight_height + 3 * $macro_gap_y}]
 
 foreach inst $weight_macros {
   set name [$inst getName]
   stop_on {![regexp {g_buffer\\?\[(\d)\\?\]\.g_depth\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]} $name -> buffer depth half]} \
     "weight macro $name does not name its buffer, depth bank and half"
   set slot [expr {2 * $half + $depth}]
-  set y [expr {$column_top - ($slot + 1) * $weight_height}]
+  set y [expr {$column_top - ($slot + 1) * $weight_height - $slot * $macro_gap_y}]
   if {$buffer == 0} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   } else {

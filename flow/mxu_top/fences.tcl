@@ -1,6 +1,5 @@
-# The fences follow the scan swap, which remakes every flop and would drop
-# it from its group. They are inclusive, so that buffers added later, which
-# join no group, may stand inside them next to their loads.
+# The fences are inclusive, so that buffers added later, which join no
+# group, may stand inside them next to their loads.
 
 proc add_fence {name x0 y0 x1 y1 members} {
   set block [ord::get_db_block]

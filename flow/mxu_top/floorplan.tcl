@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set site_width 0.054
 set row_height 0.270
-set part_grid 0.192                 ;# partition origins on the M5 and M7 tracks
 
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
@@ -129,29 +128,44 @@ set centre_width [snap_up [expr {$centre_area / $centre_utilisation / $part_heig
 
 # PARTITION ORIGINS AND DIE
 # Four partitions stand on either side of the centre, with equal gaps
-# between them, beside the centre and at the die's ends. Snapping never
+# between them and beside the centre. The die is 6:1, and the end gaps take
+# what the row leaves of its length, at least one gap each. Snapping never
 # widens a channel.
 set part_bottom [snap_down $channel_height $part_grid]
-set part_x {}
-set x $part_gap
-for {set index 0} {$index < 2 * $half_count} {incr index} {
-  if {$index == $half_count} {
-    set centre_left $x
-    set x [expr {$x + $centre_width + $part_gap}]
-  }
-  set x [snap_up $x $part_grid]
-  lappend part_x $x
-  set x [expr {$x + $part_width + $part_gap}]
-}
-set centre_right [expr {[lindex $part_x $half_count] - $part_gap}]
-set die_width [snap_up $x $site_width]
-set die_height [snap_down [expr {$part_bottom + $part_height + $channel_height}] $row_height]
 set part_top [expr {$part_bottom + $part_height}]
-puts [format "Floorplan: partition %.3f x %.3f, centre cells %.1f um2, centre %.3f x %.3f, die %.3f x %.3f" \
-  $part_width $part_height $centre_area [expr {$centre_right - $centre_left}] $part_height $die_width $die_height]
+set die_height [snap_down [expr {$part_top + $channel_height}] $row_height]
+set die_width [snap_down [expr {$die_aspect * $die_height}] $site_width]
+
+proc place_row {start} {
+  global part_x centre_left centre_width part_gap part_grid part_width half_count
+  set part_x {}
+  set x $start
+  for {set index 0} {$index < 2 * $half_count} {incr index} {
+    if {$index == $half_count} {
+      set centre_left $x
+      set x [expr {$x + $centre_width + $part_gap}]
+    }
+    set x [snap_up $x $part_grid]
+    lappend part_x $x
+    set x [expr {$x + $part_width + $part_gap}]
+  }
+  return $x
+}
+set row_end [place_row $part_gap]
+if {$row_end < $die_width} {
+  set row_end [place_row [expr {$part_gap + ($die_width - $row_end) / 2}]]
+}
+set die_width [snap_up [expr {max($die_width, $row_end)}] $site_width]
+set centre_right [expr {[lindex $part_x $half_count] - $part_gap}]
+puts [format "Floorplan: partition %.3f x %.3f, centre cells %.1f um2, centre %.3f x %.3f, die %.3f x %.3f (%.3f:1)" \
+  $part_width $part_height $centre_area [expr {$centre_right - $centre_left}] $part_height $die_width $die_height \
+  [expr {$die_width / $die_height}]]
 foreach stage [lsort [array names stage_area]] {
   puts [format "Channel stage %s: %.1f um2" $stage $stage_area($stage)]
 }
+stop_on {abs($die_width / $die_height / $die_aspect - 1) > $aspect_tolerance} \
+  [format "the die is %.3f:1, not %.1f:1; the centre holds %.1f um2 of cells, and the partition was sized for %.1f" \
+    [expr {$die_width / $die_height}] $die_aspect $centre_area $centre_cell_area]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -7,12 +7,10 @@ set extra_lefs [list $::env(PART_LEF)]
 set extra_liberty [list $::env(PART_LIBERTY)]
 
 # FLOORPLAN
+source flow/mxu_top/outline.tcl
 set site asap7sc7p5t
-set core_margin 0.54                ;# rows kept off the die's edge and its pins
-set part_gap 6.0                    ;# between partitions, beside the centre, at the die's ends
-set channel_height 12.0             ;# north and south channels, full length
+set core_margin 0.0                 ;# rows reach the die's edge
 set row_halo 0.54                   ;# rows kept off a partition's pin edges
-set centre_utilisation 0.58         ;# top cells over the centre region
 set stage_utilisation 0.50          ;# a channel stage over its fence
 set weight_pin_span 60.0            ;# weight pins, centred on the centre region
 set pin_spacing_tracks 2
@@ -31,7 +29,11 @@ set pin_layers {M4 M5}              ;# horizontal, vertical
 
 # POWER GRID
 # Straps: layer, width, spacing, pitch, offset, cut pitch of the vias from
-# the layer below (0 for the default arrays).
+# the layer below (0 for the default arrays). The M9 straps, which the pads
+# land on, are the top's supply pins, and each partition's M6 pins meet the
+# M7 straps that cross it.
+set grid_pin_layers {M9}
+set grid_starts_with POWER
 set grid_straps {
   {M5 0.12  0.072 5.4  0.300 0}
   {M6 0.288 0.096 5.4  0.513 0}
@@ -39,7 +41,7 @@ set grid_straps {
   {M8 1.6   3.8   10.8 2.000 0.078}
   {M9 1.6   23.4  50.0 12.50 0.114}
 }
-set grid_part_cut_pitch 0.078       ;# partition M6 pins to the M7 straps
+set grid_macros {{mxu_part {} {M6 M7} 0.078}}
 set pad_pitch 50.0                  ;# each rail's pads on its M9 straps
 set pad_length 16.0
 
@@ -47,9 +49,13 @@ set pad_length 16.0
 set scan_enable_port scan_en
 set scan_tie_master TIELOx1_ASAP7_75t_L
 set scan_tie_group 16               ;# flops whose SI share one tie cell
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_domains {{clk 20 128} {ring_clk 1 148}}
+set scan_chain_limit 300
+set scan_sync_first_stage *first_stage*
+set after_scan_swap {flow/mxu_top/fences.tcl}
 
 # PLACEMENT
-# The RVT buffers are read for the ports' driving cell only.
-set place_dont_use {*_ASAP7_75t_R}
 set place_density 0.70
 set place_padding 1                 ;# sites left free beside each cell

@@ -1,0 +1,12 @@
+set flow_corners {slow fast}
+source flow/lib/start.tcl
+open_stage 5_3_eco
+
+# FILL
+# Every gap in the rows gets a filler, so that the wells and rails run on.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $results/final_placement.txt
+
+save_stage final
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $results/final.v

@@ -1,0 +1,54 @@
+import re
+import sys
+
+import pya
+
+# Settings come from the command line as klayout -rd NAME=VALUE.
+tech_file = globals()["tech"]
+def_file = globals()["def_file"]
+gds_out = globals()["gds_out"]
+lef_files = globals()["lefs"].split()
+cell_gds = globals()["cells"].split()
+allow_empty = re.compile(globals()["allow_empty"])
+
+# ROUTED DESIGN
+# The technology's LEF and DEF reader maps every layer, and the LEF paths
+# are given in full, since the technology's own count from the DEF's folder.
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# CELL LAYOUTS
+# Each standard cell's abstract from the LEF is replaced by its layout.
+replaced = set()
+for path in cell_gds:
+    library = pya.Layout()
+    library.read(path)
+    for source in library.each_cell():
+        target = layout.cell(source.name)
+        if target is None or target.cell_index() == top.cell_index() or source.name in replaced:
+            continue
+        target.clear()
+        target.copy_tree(source)
+        replaced.add(source.name)
+
+# Cells of the LEFs left with their abstract must be named as allowed (the
+# SRAMs, which have no layout), so that no cell goes out half drawn.
+macros = set()
+for path in lef_files:
+    macros |= set(re.findall(r"^MACRO\s+(\S+)", open(path).read(), re.M))
+missing = sorted(cell.name for cell in layout.each_cell()
+                 if cell.name in macros and cell.name not in replaced and not allow_empty.match(cell.name))
+if missing:
+    print(f"no layout for {len(missing)} cells: {', '.join(missing[:10])}")
+    sys.exit(1)
+
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+layout.write(gds_out, save_options)
+print(f"wrote {gds_out}: {len(replaced)} cell layouts, top cell {top.name}")

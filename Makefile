@@ -274,6 +274,9 @@ PICTURES := $(PART)/mxu_part.png
 # TOP
 -include flow/mxu_top/rules.mk
 
+# CHECKS
+include tests/checks.mk
+
 # GOALS
 pictures: $(PICTURES)
 

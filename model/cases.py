@@ -354,6 +354,12 @@ def malformed():
     case.row(config_value(mxu.E4M3, 64), draw_row(rng, mxu.E4M3, 24), tile_end=True)
     case.row(config_value(mxu.E5M2, 128), draw_row(rng, mxu.E5M2, 34))
     case.row(config_value(mxu.BF16, 128), draw_row(rng, mxu.BF16, 255))
+
+    # Rows of groups of 128 that end a few beats into a group, back to back.
+    # Each short group waits at the delay line's exit while the next row's
+    # first group enters behind it, which fills the line.
+    for groups, tail in ((4, 1), (5, 7), (4, 3), (7, 2), (4, 6), (6, 4), (4, 5), (5, 1)):
+        case.row(config_value(mxu.BF16, 128), draw_row(rng, mxu.BF16, 32 * groups + tail))
     case.row(config_value(mxu.BF16, 32), draw_row(rng, mxu.BF16, 256), tile_end=True)
     return case
 

@@ -1,0 +1,34 @@
+# CHECKS
+# The project's test command is `make test`: the model's own checks, the
+# sign-off command's function checks at both levels (mutants included), the
+# flow through global placement of the partition with its equivalence and
+# target checks, and the early sign-off checks of both levels.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORES := 8
+
+model-check:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m model.cases --check
+
+function-part:
+	signoff run signoff/mxu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/mxu_part.function
+
+function-top:
+	signoff run signoff/mxu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/mxu_top.function
+
+# The partition is judged on the database that CI placed, the top on its
+# synthesized netlist, since CI does not place the top.
+early-part: $(PART)/3_1_global.odb
+	signoff run signoff/mxu_part.toml --early $(PART)/3_1_global.def -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/mxu_part.early
+
+early-top: $(BUILD)/mxu_top/synth.v
+	signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/synth.v -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/mxu_top.early
+
+test: model-check function-part function-top ci early-part early-top
+	@echo "checks: 6 passed, 0 failed"
+
+.PHONY: model-check function-part function-top early-part early-top test

@@ -52,3 +52,19 @@ endef
 SYNTH_VERSION = $(shell gatesyn --version)
 LAYOUT_VERSION = $(shell laypnr --version)
 EQUIVALENCE_VERSION = $(shell eqcheck --version)
+
+# FOUR-STATE SIMULATION, poppy
+# simulate FILE LIST, TOP, WORK FOLDER, OTHER FILES. Registers start
+# unknown, since no -initreg or --x-initial is given. The exit status goes
+# to WORK FOLDER/status for the rule to judge, because some runs are meant
+# to fail. A netlist runs with NETLIST_SIMULATION, which leaves out the
+# cells' timing.
+NETLIST_SIMULATION := -nospecify
+
+define simulate
+@rm -rf $(3)
+@mkdir -p $(3)
+@echo "simulation of $(2) in $(3)"
+@{ poppy sim -f $(1) $(4) --top $(2) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
+  --cache $(3)/cache > $(3)/run.log 2>&1 && echo 0 || echo $$?; } > $(3)/status
+endef

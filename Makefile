@@ -276,6 +276,7 @@ PICTURES := $(PART)/mxu_part.png
 
 # CHECKS
 include tests/checks.mk
+include tests/targets.mk
 
 # GOALS
 pictures: $(PICTURES)

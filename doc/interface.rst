@@ -111,7 +111,9 @@ Top ports
        chains, 148 the ring chain
 
 In functional use ``scan_en`` and ``scan_mode`` are 0. The scan outputs are
-tied low in the RTL and the chains are stitched in the layout.
+tied low in the RTL and the chains are stitched in the layout. In functional
+use their value is not specified, and after a reset it can be unknown, since a
+chain may end on a register that has no reset.
 
 Arithmetic
 ----------

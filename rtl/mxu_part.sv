@@ -294,15 +294,26 @@ module mxu_part
     .pr_data    (pr_data)
   );
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // PIPELINE DEPTH
   // The address register loads on beat_valid, the read register on stage_valid[2]
   // and the column sum register on stage_valid[4].
   read_register_depth : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) stage_valid[2] == $past(beat_valid, 2)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) stage_valid[2] == $past(beat_valid, 2)
   );
 
   product_register_depth : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) stage_valid[4] == $past(beat_valid, 4)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) stage_valid[4] == $past(beat_valid, 4)
   );
 
 endmodule

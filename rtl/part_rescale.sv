@@ -259,9 +259,20 @@ module part_rescale
     product <= packed_product;
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A group finishes only after the previous one has sent its last column.
   rescale_free : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) load |-> !busy || column == 3'(COLUMNS - 1)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) load |-> !busy || column == 3'(COLUMNS - 1)
   );
 
 endmodule

@@ -103,9 +103,20 @@ module part_results
     end
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The issue rule holds a third row back until one is released.
   no_overflow : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) row_done |-> row_count != 2'd2 || row_freed
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) row_done |-> row_count != 2'd2 || row_freed
   );
 
 endmodule

@@ -121,9 +121,20 @@ module part_scale_store (
     end
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A complete word is written before the next one is assembled over it.
   word_kept : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) word_arrives |-> !(word_pending && !word_write)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) word_arrives |-> !(word_pending && !word_write)
   );
 
 endmodule

@@ -75,9 +75,20 @@ module part_weight_store (
     read_data <= macro_data[select_buffer][select_depth];
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The load side keeps off the buffer that rows are reading.
   read_write_apart : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(read_valid && write_valid && read_buffer == write_buffer)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) !(read_valid && write_valid && read_buffer == write_buffer)
   );
 
 endmodule

@@ -109,9 +109,20 @@ module top_act_skid (
     end
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // CHECKS
   skid_never_overflows : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) count <= 2'd2 && !(count == 2'd2 && push && !pop)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) count <= 2'd2 && !(count == 2'd2 && push && !pop)
   );
 
 endmodule

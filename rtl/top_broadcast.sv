@@ -63,8 +63,19 @@ module top_broadcast (
 
   assign group_end = bc_valid & bc_group_last;
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   group_ends_apart : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) group_end |-> !($past(group_end, 1) || $past(group_end, 2)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) group_end |-> !($past(group_end, 1) || $past(group_end, 2)
       || $past(group_end, 3) || $past(group_end, 4) || $past(group_end, 5) || $past(group_end, 6) || $past(group_end, 7))
   );
 

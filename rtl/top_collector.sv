@@ -98,17 +98,28 @@ module top_collector (
   assign head_data = entry[read_pointer][63:0];
   assign head_last = entry[read_pointer][64];
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // CHECKS
   queue_never_overflows : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) write && !pop |-> fill < 4'(DEPTH)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) write && !pop |-> fill < 4'(DEPTH)
   );
 
   pop_only_a_filled_queue : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) pop |-> head_valid
   );
 
   one_half_at_a_time : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(west_valid && east_valid)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) !(west_valid && east_valid)
   );
 
 endmodule

@@ -257,29 +257,40 @@ module top_delay_line (
     line_tile_end <= head.tile_end;
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // CHECKS
   head_pointers_agree : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) read_select == ENTRIES'(1) << read_pointer[4:0]
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) read_select == ENTRIES'(1) << read_pointer[4:0]
   );
 
   full_line_never_written : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) write && !read |-> occupancy < 6'(ENTRIES)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) write && !read |-> occupancy < 6'(ENTRIES)
   );
 
   only_short_groups_held : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) hold && group_count != 4'd0 |-> group_held[group_read_pointer]
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) hold && group_count != 4'd0 |-> group_held[group_read_pointer]
   );
 
   short_groups_counted : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(short_groups == 2'd3 && group_push && unpacked_short)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) !(short_groups == 2'd3 && group_push && unpacked_short)
   );
 
   descriptors_never_overflow : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) group_push && !group_pop |-> group_count < 4'd8
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) group_push && !group_pop |-> group_count < 4'd8
   );
 
   exponent_is_maximum : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) read |-> head_exponent >= head.exponent[0] && head_exponent >= head.exponent[1]
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) read |-> head_exponent >= head.exponent[0] && head_exponent >= head.exponent[1]
       && head_exponent >= head.exponent[2] && head_exponent >= head.exponent[3]
   );
 

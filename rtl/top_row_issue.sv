@@ -63,13 +63,24 @@ module top_row_issue (
     end
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // CHECKS
   at_most_two_rows : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) rows_in_flight <= 2'd2
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) rows_in_flight <= 2'd2
   );
 
   done_needs_row : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) row_done |-> rows_in_flight != 2'd0
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) row_done |-> rows_in_flight != 2'd0
   );
 
 endmodule

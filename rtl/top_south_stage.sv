@@ -125,8 +125,19 @@ module top_south_stage (
     return_data <= answer;
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   one_read_at_a_time : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_answered)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) $onehot0(read_answered)
   );
 
 endmodule

@@ -141,17 +141,28 @@ module top_weight_load
     end
   end
 
+  // ASSERTIONS
+  // The checks start once a reset has acted, because the state before it is
+  // unknown in a simulation that starts from random values.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // CHECKS
   never_load_a_loaded_buffer : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) beat_valid |-> !loaded[load_buffer]
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) beat_valid |-> !loaded[load_buffer]
   );
 
   release_only_a_loaded_buffer : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) release_valid[3] |-> loaded[release_buffer[3]] && (filled & freed) == 2'b00
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) release_valid[3] |-> loaded[release_buffer[3]] && (filled & freed) == 2'b00
   );
 
   row_reads_a_loaded_buffer : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) tile_release |-> compute_loaded
+    @(posedge clk) disable iff (reset !== 1'b0 || !checking) tile_release |-> compute_loaded
   );
 
 endmodule

@@ -104,6 +104,11 @@ def read_def(path):
     if len(design["pins"]) != int(pins.group(1)):
         raise SystemExit(f"{path}: {len(design['pins'])} pins read of {pins.group(1)}")
 
+    design["regions"] = {}
+    regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    for found in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions.group(1) if regions else ""):
+        design["regions"][found.group(1)] = [int(value) / scale for value in found.groups()[1:]]
+
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", special.group(1))) if special else set()
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)

@@ -1,8 +1,9 @@
 # CHECKS
 # The project's test command is `make test`: the model's own checks, the
 # sign-off command's function checks at both levels (mutants included), the
-# flow through global placement of the partition with its equivalence and
-# target checks, and the early sign-off checks of both levels.
+# four-state reset simulation, the flow through global placement of the
+# partition with its equivalence and target checks, and the early sign-off
+# checks of both levels.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
 
@@ -28,7 +29,7 @@ early-top: $(BUILD)/mxu_top/synth.v
 	signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.early
 
-test: model-check function-part function-top ci early-part early-top
-	@echo "checks: 6 passed, 0 failed"
+test: model-check function-part function-top reset-x ci early-part early-top
+	@echo "checks: 7 passed, 0 failed"
 
 .PHONY: model-check function-part function-top early-part early-top test

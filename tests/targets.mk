@@ -1,0 +1,95 @@
+# TOP TARGETS
+# The top's outline, partitions, channels, centre, pins, layers, Vt mix,
+# scan chains and broadcast stages, on the placed top, and on the routed top
+# once the flow has written it. These rules read the layouts as they stand
+# and never start a flow stage, and a missing file fails them.
+TOP_DIR := $(BUILD)/mxu_top
+TARGET_REPORTS := $(BUILD)/checks/top_targets
+PART_VT_DEF = $(firstword $(wildcard $(PART)/final.def) $(PART)/3_2_detail.def)
+TOP_TARGET_INPUTS = --chains $(TOP_DIR)/scan_chains.tsv --part-def $(PART_VT_DEF) \
+  --setup flow/mxu_top/setup.tcl --outline flow/mxu_top/outline.tcl --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)
+
+# top_targets STAGE, REPORT, OTHER OPTIONS
+define top_targets
+@mkdir -p $(TARGET_REPORTS)
+@python3 scripts/check_top_targets.py --def $(TOP_DIR)/$(1).def --netlist $(TOP_DIR)/$(1).v $(TOP_TARGET_INPUTS) \
+  $(3) > $(2).part || { cat $(2).part; exit 1; }
+@mv $(2).part $(2)
+@echo "top targets of $(1): $$(tail -n 1 $(2))"
+endef
+
+check-top:
+	$(call top_targets,3_2_detail,$(TARGET_REPORTS)/3_2_detail.txt,)
+ifneq ($(wildcard $(TOP_DIR)/final.def),)
+	$(call top_targets,final,$(TARGET_REPORTS)/final.txt,--routed)
+else
+	@echo "top targets of final: not checked, the top is not routed yet"
+endif
+
+# Each bad input is a copy of the placed top's files with one target broken,
+# and the check of that target must fail on it.
+check-top-bad-inputs:
+	@mkdir -p $(TARGET_REPORTS)
+	@python3 scripts/check_top_targets.py --def $(TOP_DIR)/3_2_detail.def --netlist $(TOP_DIR)/3_2_detail.v \
+	  $(TOP_TARGET_INPUTS) --bad-inputs $(TARGET_REPORTS)/bad_inputs > $(TARGET_REPORTS)/bad_inputs.txt \
+	  || { cat $(TARGET_REPORTS)/bad_inputs.txt; exit 1; }
+	@tail -n 1 $(TARGET_REPORTS)/bad_inputs.txt
+
+# FOUR-STATE RESET
+# The top runs from unknown through the shortest resets, idle time and a
+# ring read, as RTL, as the synthesized netlists of both levels, and as the
+# netlists of the layouts, whose scan outputs come from the stitched chains.
+# The netlist runs, like the target checks, take the files as they stand.
+RESET_X := $(BUILD)/checks/reset_x
+SIMULATION_THREADS := 2
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETLIST_MODELS := $(RESET_X)/cells/asap7sc7p5t_L.v $(RESET_X)/cells/asap7sc7p5t_SL.v
+TOP_LAYOUT_NETLIST = $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/3_2_detail.v)
+
+# reset_x_passed WORK FOLDER
+define reset_x_passed
+@grep -h "^RESET-X " $(1)/run.log || true
+@if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q "^RESET-X PASS" $(1)/run.log; then \
+  grep -h "ERROR\|FATAL" $(1)/run.log | head -n 20; echo "reset from unknown failed in $(1)"; exit 1; fi
+endef
+
+reset-x:
+	$(call simulate,tests/reset_x/rtl.f,reset_x_tb,$(RESET_X)/rtl,)
+	$(call reset_x_passed,$(RESET_X)/rtl)
+
+# The kit's cell models are RVT only. The LVT and SLVT cells of the netlists
+# have the same functions, so the models are copied under their names.
+$(RESET_X)/cells/asap7sc7p5t_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
+
+reset-x-netlist: $(NETLIST_MODELS)
+	$(call simulate,tests/reset_x/netlist.f,reset_x_tb,$(RESET_X)/netlist,$(NETLIST_SIMULATION) \
+	  $(TOP_DIR)/synth.v $(PART)/synth.v $(NETLIST_MODELS))
+	$(call reset_x_passed,$(RESET_X)/netlist)
+
+reset-x-layout: $(NETLIST_MODELS)
+	$(call simulate,tests/reset_x/netlist.f,reset_x_tb,$(RESET_X)/layout,$(NETLIST_SIMULATION) \
+	  $(TOP_LAYOUT_NETLIST) $(PART)/final.v $(NETLIST_MODELS))
+	$(call reset_x_passed,$(RESET_X)/layout)
+
+# The bad input is a copy of the RTL whose result buffer occupancy in the
+# partition has no reset. The run must fail and name the outputs that went
+# unknown.
+RESET_X_BAD := $(RESET_X)/bad_input
+
+reset-x-bad-input:
+	@rm -rf $(RESET_X_BAD)
+	@mkdir -p $(RESET_X_BAD)
+	@cp -r rtl $(RESET_X_BAD)/rtl
+	@sed -i "/^ *row_count <= '0;$$/d" $(RESET_X_BAD)/rtl/part_results.sv
+	@! cmp -s rtl/part_results.sv $(RESET_X_BAD)/rtl/part_results.sv || { echo "the bad input was not made"; exit 1; }
+	@sed 's#^\(-y \)\?rtl#\1$(RESET_X_BAD)/rtl#' tests/reset_x/rtl.f > $(RESET_X_BAD)/rtl.f
+	$(call simulate,$(RESET_X_BAD)/rtl.f,reset_x_tb,$(RESET_X_BAD)/run,)
+	@grep -h "is unknown\|^RESET-X" $(RESET_X_BAD)/run/run.log
+	@if [ "$$(cat $(RESET_X_BAD)/run/status)" = 0 ] || ! grep -q "^RESET-X FAIL" $(RESET_X_BAD)/run/run.log; then \
+	  echo "the bad input was not caught"; exit 1; fi
+	@echo "bad input caught"
+
+.PHONY: check-top check-top-bad-inputs reset-x reset-x-netlist reset-x-layout reset-x-bad-input

@@ -285,7 +285,9 @@ Clocks, resets and modes
   on the partitions' south edges, and it is balanced so that each partition's
   port registers see the clock near the arrival at its channel stage. Each
   partition builds its own tree below its pin.
-- ``ring_clk`` feeds only the ring node in the centre region, about 90 flops.
+- ``ring_clk`` feeds only the ring node in the centre region, 177 flops: the
+  input and output port registers (45 bits each), the falling-edge ring stage
+  (45), the transfer word and request (38), and the synchronisers.
 
 Resets
 ~~~~~~
@@ -391,6 +393,56 @@ partition's height is a whole number of rows (0.27 um) and its width a whole
 number of sites (0.054 um). The partitions, the centre region and the eight
 inner gaps measure 8 x 110 + 25 + 8 x 6 = 953 um, and the two end gaps take the
 remaining 13 um of the 966 um length.
+
+Outline from the measured areas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 12,759 cells for the partition and 9,706 for the
+top, about half the estimates, so the outline is set again from the measured
+cell areas (``flow/mxu_top/outline.tcl`` and the partition's floorplan solve
+it at every run).
+
+- Partition. Its cells take 2,166 um2 with every flop counted at its scan-flop
+  size, and the macros 4,445.3 um2. With taps at 52% the core is about
+  12,880 um2, so for a height *h* its width is 12,880 / (h - 2.16) + 2.16 um
+  (a core margin of 1.08 um on each side).
+- Centre region. As high as a partition, it holds the top's 1,989 um2 of cells
+  outside the channel stages at 58%, so it is 3,429 / h um wide.
+- Die. It is h + 23.76 um high (two channels, snapped to the rows) and eight
+  partitions, the centre and ten 6 um gaps long, so 6:1 needs
+  6(h + 23.76) = 8 w(h) + 3,429 / h + 60.
+
+The fewest whole rows for which the die is at least 6:1 are 479. The results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Utilisation
+   * - die
+     - 918.54 x 153.09 (6.000:1)
+     -
+   * - partition
+     - 103.46 x 129.33 (core 101.30 x 127.17)
+     - 52.4% placed, 55.0% routed
+   * - centre region
+     - 26.5 x 129.33
+     - 59.3% placed
+   * - north and south channels
+     - 11.86 and 11.90 high
+     -
+   * - gaps
+     - 6.17 between partitions, 7.5 to 7.7 at the die's ends
+     -
+
+The 2.8 um that 6:1 leaves over is added to the two end gaps. The macro columns
+still fit: a column of four macros with three 0.96 um gaps is 89.28 um high
+against the north edge, the 46.8 um scale macro rises about 9 um above the
+columns' lower ends, and the strip between it and each column is about 15.1 um
+after the halos, above the 14 um that tapped rows need. The centre's cell area
+is a setting of ``outline.tcl`` and is measured again whenever the top's RTL
+changes.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -686,8 +738,10 @@ The design has full scan, and a chain holds at most 300 flops.
 
 The ring domain is kept small because of hold in the shift mode. Each scan link
 between two ring flops of the same edge needs about 270 ps of delay at FF to meet
-the 300 ps hold uncertainty, about nine delay cells a flop. With about 90 ring
-flops that is some 800 delay cells, and they are counted in the top's size.
+the 300 ps hold uncertainty, about nine delay cells a flop. The ring node has
+177 flops, not the 90 first planned, because every ring port has its own
+register and the stage between them runs on the falling edge. That is up to
+some 1,600 delay cells, counted in the top's size.
 
 Sizing
 ------
@@ -695,10 +749,32 @@ Sizing
 Columns per partition (``COLUMNS`` in ``mxu_pkg``) are planned at 8, and 6 to 8
 are accepted. Throughput scales with it, from 64 results a row at 8 to 48 at 6.
 
-We estimate 26,000 cells for each partition and 15,000 at the top as placed,
-about 223,000 in all. These are planning estimates, to be replaced by the counts
-of the first synthesis and placement. The sign-off ceilings are twice the
-estimates, 52,000 cells for the partition and 30,000 for the top.
+We estimated 26,000 cells for each partition and 15,000 at the top as placed,
+about 223,000 in all. The sign-off ceilings are twice the estimates, 52,000
+cells for the partition and 30,000 for the top. The measured counts are lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First synthesis
+     - Placed
+     - Routed
+   * - partition
+     - 12,759
+     - 13,580
+     - 16,712 (about 3,100 hold buffers)
+   * - top
+     - 9,706
+     - 13,924
+     - see the run records
+
+The lookup-table products need far fewer cells than 32 multipliers, which
+accounts for most of the difference. At 8 columns, the most that the plan
+accepts, the partition is still the nearest it can come to 26,000 cells, so
+``COLUMNS`` stays at 8 and the block gives 64 results a row. No logic was added
+to reach a size. With eight partitions the whole block is about 149,000 cells
+as routed at the partition and placed at the top.
 
 Checks the project writes
 -------------------------

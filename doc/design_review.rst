@@ -22,9 +22,9 @@ stated.
      - high
      - A 256-bit scale write register in each partition assembles a word and
        writes it in the first cycle with no read. Reads always win.
-     - ``mxu_tb`` runs scaleload at phase 0 and phase 1, every result checked
-       (planned). An RTL assertion that a complete word is never overwritten
-       before it is written (planned).
+     - ``mxu_tb`` runs scaleload at phase 0 and phase 1, every result checked.
+       An RTL assertion that a complete word is never overwritten
+       before it is written.
    * - R2
      - A partition's results are complete 29 + G/4 cycles after a row's last
        beat enters (37 at groups of 32, 61 at 128). With one result row per
@@ -35,8 +35,8 @@ stated.
      - The result buffer holds two rows, and the top issues a row only when a
        result slot is free for it, counting the rows in flight.
      - ``mxu_tb`` run backpressure, with ``res_ready`` low for 300 cycles and
-       more and then random (planned). The workload run still measures 256
-       cycles a row (planned).
+       more and then random. The workload run still measures 256
+       cycles a row.
    * - R3
      - With the configuration kept in the ring domain behind a synchronised
        toggle, a ring reset after one write flips the toggle back and the core
@@ -49,7 +49,7 @@ stated.
        of each reset alone.
      - ``mxu_tb`` runs core reset and ring reset, in mid-traffic and
        mid-transfer, after one earlier write and after two, with an access in
-       the first cycle after the reset ends (planned).
+       the first cycle after the reset ends.
    * - R4
      - Alternating clock edges remove delay cells from functional ring paths
        but not from scan links. Stitched by location, a rising-edge flop ahead
@@ -61,8 +61,9 @@ stated.
        falling-edge flops first, and their delay cells are counted in the
        top's size. The 300 ps hold uncertainty stays in both modes.
      - The scan shift simulation through every chain, the ring chain included
-       (planned). Hold in the shift mode at the fast corner in the sign-off
-       run (planned).
+       (``make scan-shift-part scan-shift-top``). Hold in the shift mode at the
+       fast corner in the sign-off run (passed at the partition; open at the
+       top until its routed run).
    * - R5
      - A tile load is 1,280 beats, exactly five rows of 256 cycles. The buffer
        frees only after the last row's reads and the load has its own
@@ -70,9 +71,9 @@ stated.
        averages about 257 to 265 cycles.
      - medium
      - The plan states tiles of six rows or more.
-     - ``mxu_tb`` run workload, six-row tiles, ``sweep_cycles`` 256 or fewer
-       (planned). Run fiverow records the stall it measures as
-       ``fiverow_cycles`` and is not a failure (planned).
+     - ``mxu_tb`` run workload, six-row tiles, ``sweep_cycles`` 256 or fewer.
+       Run fiverow records the stall it measures as
+       ``fiverow_cycles`` and is not a failure.
    * - R6
      - With a fixed-latency line of G/4 beats, a gap before a group's last beat
        lets earlier beats leave before the largest exponent is known. With a
@@ -82,7 +83,7 @@ stated.
        once its last beat has entered, and the line drains without new input.
      - ``mxu_tb`` run gaps, with random ``act_valid`` gaps, a gap just before
        a group's last beat that holds the largest exponent, and a final row
-       followed by no traffic (planned).
+       followed by no traffic.
    * - R7
      - The broadcast had no flag for special values. E4M3 0x7F unpacks as 480,
        E5M2 +Inf as 65,536, and a BF16 NaN sets the group exponent to 255 and
@@ -93,7 +94,7 @@ stated.
        of the row a quiet NaN. The interface defines subnormals and a signed
        exponent path of at least 10 bits that never wraps.
      - ``mxu_tb`` run specials, with zero, subnormal, Inf, NaN and extreme
-       exponents in each format, against the reference model (planned).
+       exponents in each format, against the reference model.
    * - R8
      - An enable register clears at the first reset edge, so its gate stays
        closed for the rest of reset and the flops behind it keep their
@@ -103,7 +104,7 @@ stated.
      - Each gate's enable is ORed with its domain's synchronous reset, and the
        reset lasts at least the reset pipeline's depth plus one cycle.
      - The four-state reset simulation, in which no control output is unknown
-       after reset (planned).
+       after reset.
    * - R9
      - The 259 weight pins on M5 at two tracks (0.096 um) need about 25 um, the
        whole width of the centre region, before its power straps take their
@@ -111,8 +112,7 @@ stated.
      - medium
      - The weight pins spread over about 60 um centred on the centre region,
        bits 127:0 to the west and 255:128 to the east.
-     - The floorplan check of pin sides (planned). The placed pin report
-       (planned).
+     - The floorplan check of pin sides. The placed pin report.
    * - L1
      - A depth-mux select taken from the read address register itself changes
        a cycle before the data it selects, so row 127 followed by row 128
@@ -120,14 +120,14 @@ stated.
      - low
      - The select is r[7] delayed one cycle behind the address register.
      - ``mxu_tb`` run workload, which reads every row of both banks with every
-       result checked (planned).
+       result checked.
    * - L2
      - At groups of 32 a column's next group enters the FP32 add eight cycles
        after the previous one. An accumulator register behind eight add stages
        would be read one cycle before the previous group's sum reaches it.
      - low
      - The eight stages include the accumulator register.
-     - ``mxu_tb`` run workload at groups of 32, every result checked (planned).
+     - ``mxu_tb`` run workload at groups of 32, every result checked.
    * - L3
      - A CONFIG write through the ring while a row is in flight would change
        the row's format or group size midway if the units read the register
@@ -136,30 +136,31 @@ stated.
      - Format and group size are sampled at a row's first beat and travel with
        the row.
      - ``mxu_tb`` run workload, which writes CONFIG after a row's last beat
-       while that row is still computing (planned).
+       while that row is still computing.
    * - L4
      - Read data taken by the ring domain without the handshake can catch a
        value of several bits, such as ROWS, while it changes.
      - low
      - Status and read data cross back under the same handshake and stand
        still while the acknowledge is high.
-     - ``mxu_tb`` runs ring and malformed, with register reads (planned). The
-       crossings check of the sign-off run (planned).
+     - ``mxu_tb`` runs ring and malformed, with register reads. The
+       crossings check of the sign-off run (open until the top's routed
+       run).
    * - L5
      - A ring port register on the falling edge leaves 5 - 4.5 - 0.3 = 0.2 ns
        for the wire from the west edge to the ring node.
      - low
      - The ring's port registers stay on the rising edge, and only the ring
        stage takes the falling edge.
-     - Setup on the ring ports at the slow corner in the sign-off run
-       (planned). ``mxu_tb`` run ring (planned).
+     - Setup on the ring ports at the slow corner in the sign-off run (open
+       until the top's routed run). ``mxu_tb`` run ring.
    * - L6
      - A register on a test port or a reset adds a flop that no chain or reset
        reaches, and moves the reset timing that the interface states.
      - low
      - Test ports and resets have no port register.
-     - ``mxu_tb`` run core reset, which checks the reset timing at the ports
-       (planned). The scan shift simulation (planned).
+     - ``mxu_tb`` run core reset, which checks the reset timing at the ports.
+       The scan shift simulation.
    * - L7
      - Any register between the levels besides the channel stage and the
        partition's port register makes the broadcast longer than two cycles
@@ -168,15 +169,15 @@ stated.
      - The channel stage at the half's midpoint is the only register between
        the top's logic and a partition's port register, in both directions.
      - ``mxu_tb`` run workload, which checks the latency of 37 + G/4 exactly
-       at each group size (planned). The check of the broadcast's register
-       stages (planned).
+       at each group size. The check of the broadcast's register
+       stages.
    * - L8
      - The top is flop-heavy (delay line, port and channel registers). A centre
        region sized from the mean cell area would be overfull.
      - low
      - The centre region is sized from the top's measured cell area, and the
        channel cells are counted apart.
-     - The floorplan check of the centre region's utilisation (planned).
+     - The floorplan check of the centre region's utilisation.
    * - L9
      - A grid fed over all its top straps shows almost no drop, so the top's
        2.5% share means nothing unless the feeds are modelled as pads. The
@@ -185,4 +186,5 @@ stated.
      - The feeds are modelled as pads on the M9 straps at a 50 um pitch, and
        the partition's logic power is measured as soon as it is placed.
      - The IR check of the sign-off run at each level, with the pads as
-       sources (planned). The IR split check (planned).
+       sources (passed at the partition; open at the top). The IR split
+       check (not written yet).

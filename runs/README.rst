@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named.
+Slacks are in ps at the SS corner unless marked, hold at the corner where it
+is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` are made from the
+level's latest DEF by ``flow/lib/picture.tcl`` (``make pictures``) and
+reduced with ImageMagick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - mxu_part
+     - detailed placement
+     - +42.0
+     - 0
+     - +7.4
+     - not routed
+     - not run
+     - 13,421 die
+     - ``01_first_placement.rst``
+   * - 01
+     - mxu_top
+     - detailed placement
+     - +181.4
+     - 0
+     - -235.8 (ring, before hold repair)
+     - 142,000, then 164 in a trial global route
+     - not run
+     - 139,556 die
+     - ``01_first_placement.rst``
+   * - 02
+     - mxu_part
+     - routed, GDS, views
+     - +74.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 router violations
+     - 13,381 die
+     - ``02_outline_and_partition_route.rst``
+   * - 03
+     - mxu_part
+     - whole sign-off, SIGNOFF PASS
+     - +74.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 13,381 die
+     - ``03_partition_signoff.rst``
+   * - mutants
+     - both
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``

@@ -1,0 +1,16 @@
+name,figure,value
+mxu_part,bench_fiverow_cycles,263
+mxu_part,bench_row_outputs,64
+mxu_part,bench_sweep_cycles,256
+mxu_part,cell_area_um2,2592.38
+mxu_part,core_area_um2,12882.8
+mxu_part,die_area_um2,13381
+mxu_part,excepted_endpoints,0
+mxu_part,exceptions,1
+mxu_part,hold_slack_ns,0.011562
+mxu_part,period_ns,1.25
+mxu_part,power_mw,38.4843
+mxu_part,setup_slack_ns,0.07476
+mxu_part,synth_cells,12226
+mxu_part,timed_endpoints,17591
+mxu_part,wire_length_um,142664

@@ -99,10 +99,10 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # TEST
-# scan_en and scan_mode are static in functional use, so the top gives them no
-# share of the period there. The chains run at 100 MHz in shift, and chain 148
-# is the ring chain, on ring_clk.
-set test_enable_budget [dict get {func 0 shift 4000} $mode]
+# scan_en and scan_mode are static in functional use, so the outside takes
+# only 100 ps of the period there. The chains run at 100 MHz in shift, and
+# chain 148 is the ring chain, on ring_clk.
+set test_enable_budget [dict get {func 100 shift 4000} $mode]
 set scan_budget [dict get {func 500 shift 4000} $mode]
 set_input_delay {*}$outside -max $test_enable_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]

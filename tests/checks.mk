@@ -25,7 +25,7 @@ early-part: $(PART)/3_1_global.odb
 	signoff run signoff/mxu_part.toml --early $(PART)/3_1_global.def -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_part.early
 
-early-top: $(BUILD)/mxu_top/synth.v
+early-top: $(BUILD)/mxu_top/synth.v views-part
 	signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.early
 

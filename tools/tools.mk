@@ -12,11 +12,23 @@ define synthesize
 endef
 
 # LAYOUT, laypnr
+# Settings of laypnr's own for a level, which each stage runs once the design
+# and its wire values are read (LAYOUT_TOOL_SETTINGS). At the top, repair
+# buffered every net into or over a partition against crosstalk, which no
+# limit asks for: 7,300 buffers at global route, the cell ceiling nearly
+# reached and setup 47 ps worse. The platform's wire values put the top's
+# clock 220 ps later at global route than extraction does, and hold repair
+# then padded the partitions' outputs, so estimates follow the extraction
+# rules there.
+LAYOUT_TOOL_SETTINGS_mxu_top := set_signoff_parts -noise_cures 0; \
+  set_extraction_rules_file $$::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # layout_stage LEVEL, SCRIPT, RESULTS, LOG NAME
 define layout_stage
 @mkdir -p $(3)
 @echo "$(4) of $(1) in $(3)"
-@FLOW_LEVEL=$(1) RESULTS=$(3) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(2) > $(3)/$(4).log 2>&1 \
+@FLOW_LEVEL=$(1) RESULTS=$(3) LAYOUT_TOOL_SETTINGS='$(LAYOUT_TOOL_SETTINGS_$(1))' \
+  laypnr -exit -no_splash -threads $(FLOW_THREADS) $(2) > $(3)/$(4).log 2>&1 \
   || { tail -n 40 $(3)/$(4).log; exit 1; }
 @if grep -E "^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)" $(3)/$(4).log; then \
   echo "a constraint matches nothing"; rm -f $(3)/$(4).odb; exit 1; fi

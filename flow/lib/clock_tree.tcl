@@ -15,7 +15,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $results/4_cts_placement.txt
 

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -7,13 +8,14 @@ import pya
 tech_file = globals()["tech"]
 def_file = globals()["def_file"]
 gds_out = globals()["gds_out"]
-lef_files = globals()["lefs"].split()
+lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
 cell_gds = globals()["cells"].split()
 allow_empty = re.compile(globals()["allow_empty"])
+block_gds = globals().get("blocks", "").split()
 
 # ROUTED DESIGN
 # The technology's LEF and DEF reader maps every layer, and the LEF paths
-# are given in full, since the technology's own count from the DEF's folder.
+# are made absolute, since relative ones would count from the DEF's folder.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -36,6 +38,35 @@ for path in cell_gds:
         target.clear()
         target.copy_tree(source)
         replaced.add(source.name)
+
+# HARDENED BLOCKS
+# A block's GDS holds its top cell and everything below. The top cell's
+# shapes and instances replace the abstract, and its children are the cells
+# of the same name already in the layout, or copies where there are none, so
+# that no standard cell is drawn twice.
+for path in block_gds:
+    block = pya.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        print(f"no instance of block {source.name} from {path}")
+        sys.exit(1)
+    layers = pya.LayerMapping()
+    layers.create_full(layout, block)
+    target.clear()
+    target.copy_shapes(source, layers)
+    for instance in source.each_inst():
+        child = block.cell(instance.cell_index)
+        own = layout.cell(child.name)
+        if own is None:
+            own = layout.create_cell(child.name)
+            own.copy_tree(child)
+            replaced.add(child.name)
+        array = instance.cell_inst.dup()
+        array.cell_index = own.cell_index()
+        target.insert(array)
+    replaced.add(source.name)
 
 # Cells of the LEFs left with their abstract must be named as allowed (the
 # SRAMs, which have no layout), so that no cell goes out half drawn.

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose -report_file_name $results/5_1_global_route_placement.txt
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_final.rpt

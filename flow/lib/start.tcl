@@ -55,9 +55,32 @@ proc open_stage {name} {
   }
   read_sdc $sdc_file
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Settings of the layout tool's own for the level, from the tool layer.
+  if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+    eval $::env(LAYOUT_TOOL_SETTINGS)
+  }
   set_dont_use $::env(LAYOUT_DONT_USE)
   if {$name ne "netlist"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+}
+
+# Hold repair. A level may free delay cells for it alone, since other repairs
+# would take them as small buffers, and may let it add more than the default
+# share of buffers.
+proc repair_hold {} {
+  global hold_margin hold_cells hold_buffer_percent
+  set options [list -hold -hold_margin $hold_margin]
+  if {[info exists hold_buffer_percent]} {
+    lappend options -max_buffer_percent $hold_buffer_percent
+  }
+  if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing {*}$options
+  if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
   }
 }
 

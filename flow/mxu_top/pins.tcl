@@ -58,5 +58,22 @@ set_io_pin_constraint -region left:[expr {$part_top - 20}]-$part_top \
 set_io_pin_constraint -region left:0-$part_bottom \
   -pin_names {clk rst_n scan_en scan_mode}
 
+# STRAPS AT THE EDGES
+# The grid, which is built after the pins, runs its vertical straps to both
+# long edges. Pins on their layer keep clear of each pair of straps.
+set strap_clearance 0.1
+set excluded {}
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  if {$layer ne [lindex $pin_layers 1]} {
+    continue
+  }
+  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+    set low [expr {max(0.0, $x - $strap_clearance)}]
+    set high [expr {min($die_width, $x + 2 * $width + $spacing + $strap_clearance)}]
+    lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+  }
+}
+
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
-  -corner_avoidance 1 -min_distance $pin_spacing_tracks -min_distance_in_tracks
+  -corner_avoidance 1 -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$excluded

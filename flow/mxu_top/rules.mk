@@ -12,35 +12,141 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize,mxu_top,$(TOP_RTL),constraints/mxu_top.sdc,$(TOP))
 
 # LAYOUT
+# The top's stamps also hold the layout tool's own settings for the level.
+TOP_SETTINGS = $(KIT_SETTINGS) $(LAYOUT_TOOL_SETTINGS_mxu_top)
 TOP_LAYOUT_COMMON := flow/lib/start.tcl flow/mxu_top/setup.tcl flow/mxu_top/outline.tcl \
   constraints/mxu_top.sdc $(PART_LEF) $(PART_LIBERTY)
 TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/mxu_top/floorplan.tcl flow/mxu_top/pins.tcl \
   flow/mxu_top/grid.tcl flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
-	$(call content_stamp,$(TOP)/synth.v $(TOP_LAYOUT_COMMON) $(TOP_FLOORPLAN_SCRIPTS),$(KIT_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+	$(call content_stamp,$(TOP)/synth.v $(TOP_LAYOUT_COMMON) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout_stage,mxu_top,flow/lib/floorplan.tcl,$(TOP),2_floorplan)
 
 $(TOP)/global.stamp: $(TOP)/2_floorplan.odb FORCE
 	$(call content_stamp,$(TOP)/2_floorplan.def $(TOP_LAYOUT_COMMON) flow/lib/global_place.tcl \
-	  flow/lib/scan_stitch.tcl,$(KIT_SETTINGS))
+	  flow/lib/scan_stitch.tcl,$(TOP_SETTINGS))
 
 $(TOP)/3_1_global.odb: $(TOP)/global.stamp
 	$(call layout_stage,mxu_top,flow/lib/global_place.tcl,$(TOP),3_1_global)
 
 $(TOP)/detail.stamp: $(TOP)/3_1_global.odb FORCE
 	$(call content_stamp,$(TOP)/3_1_global.def $(TOP_LAYOUT_COMMON) flow/lib/detail_place.tcl \
-	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
+	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/3_2_detail.odb: $(TOP)/detail.stamp
 	$(call layout_stage,mxu_top,flow/lib/detail_place.tcl,$(TOP),3_2_detail)
+
+$(TOP)/cts.stamp: $(TOP)/3_2_detail.odb FORCE
+	$(call content_stamp,$(TOP)/3_2_detail.def $(TOP_LAYOUT_COMMON) flow/lib/clock_tree.tcl \
+	  flow/mxu_top/clock.tcl flow/lib/timing_report.tcl,$(TOP_SETTINGS))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.stamp
+	$(call layout_stage,mxu_top,flow/lib/clock_tree.tcl,$(TOP),4_cts)
+
+$(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP)/4_cts.def $(TOP_LAYOUT_COMMON) flow/lib/global_route.tcl \
+	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
+
+$(TOP)/5_1_global_route.odb: $(TOP)/global_route.stamp
+	$(call layout_stage,mxu_top,flow/lib/global_route.tcl,$(TOP),5_1_global_route)
+
+$(TOP)/route.stamp: $(TOP)/5_1_global_route.odb FORCE
+	$(call content_stamp,$(TOP)/5_1_global_route.def $(TOP_LAYOUT_COMMON) flow/lib/detail_route.tcl,$(TOP_SETTINGS))
+
+$(TOP)/5_2_route.odb: $(TOP)/route.stamp
+	$(call layout_stage,mxu_top,flow/lib/detail_route.tcl,$(TOP),5_2_route)
+
+$(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
+	$(call content_stamp,$(TOP)/5_2_route.def $(TOP_LAYOUT_COMMON) flow/lib/route_eco.tcl flow/mxu_top/eco.tcl \
+	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
+	$(call layout_stage,mxu_top,flow/lib/route_eco.tcl,$(TOP),5_3_eco)
+
+$(TOP)/finish.stamp: $(TOP)/5_3_eco.odb FORCE
+	$(call content_stamp,$(TOP)/5_3_eco.def $(TOP_LAYOUT_COMMON) flow/lib/finish.tcl,$(TOP_SETTINGS))
+
+$(TOP)/final.odb: $(TOP)/finish.stamp
+	$(call layout_stage,mxu_top,flow/lib/finish.tcl,$(TOP),final)
+
+# GDS
+# The partitions' own GDS takes the place of their abstracts.
+# merge_block_gds DEF, GDS, MACRO LEFS, BLOCK GDS
+define merge_block_gds
+@echo "GDS of $(1) in $(2)"
+@klayout -zz -r flow/lib/gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$(1) -rd gds_out=$(2).part \
+  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(3)" -rd cells="$(CELL_GDS)" -rd allow_empty='fakeram7_.*' \
+  -rd blocks="$(4)" > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+@grep -q "^wrote " $(2).log || { tail -n 20 $(2).log; exit 1; }
+@mv $(2).part $(2)
+endef
+
+$(TOP)/gds.stamp: $(TOP)/final.odb $(PART)/final.gds FORCE
+	$(call content_stamp,$(TOP)/final.def $(PART)/final.gds flow/lib/gds.py,$(KLAYOUT_TECH) $(CELL_GDS) \
+	  $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF))
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(call merge_block_gds,$(TOP)/final.def,$@,$(MACRO_LEFS) $(PART_LEF),$(PART)/final.gds)
+
+# TIMING ON THE ROUTED TOP
+$(TOP)/final_timing_%.txt: export SIGNOFF_MODE = $*
+$(TOP)/final_timing_%.txt: $(TOP)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(TOP_LAYOUT_COMMON)
+	$(call layout_stage,mxu_top,flow/lib/final_timing.tcl,$(TOP),final_timing_$*)
+	@head -n 7 $@
+
+timing-top: $(TOP)/final_timing_func.txt $(TOP)/final_timing_shift.txt
+
+# FLAT TIMING
+# Each level's parasitics from the router's extraction, and both levels
+# timed as one design in each mode.
+$(PART)/final.spef: $(PART)/final.odb flow/lib/parasitics.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,mxu_part,flow/lib/parasitics.tcl,$(PART),final_spef)
+
+$(TOP)/final.spef: $(TOP)/final.odb flow/lib/parasitics.tcl $(TOP_LAYOUT_COMMON)
+	$(call layout_stage,mxu_top,flow/lib/parasitics.tcl,$(TOP),final_spef)
+
+FLAT_INPUTS := $(TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc scripts/flat_timing.tcl
+
+$(BUILD)/flat_timing_%.txt: $(FLAT_INPUTS)
+	@echo "flat timing in $* in $@"
+	@FLAT_MODE=$* FLAT_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
+	  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
+	  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $(BUILD)/flat_timing_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/flat_timing_$*.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+$(BUILD)/flat_timing.txt: $(BUILD)/flat_timing_func.txt $(BUILD)/flat_timing_shift.txt
+	@cat $^ > $@
+	@grep -h "_boundary_" $@
+
+flat-timing: $(BUILD)/flat_timing.txt
+
+# FEED POINTS
+# Sign-off's drop analysis takes the pads on the M9 straps from the grid of
+# the floorplan.
+signoff/mxu_top.power.toml: $(TOP)/2_floorplan.odb
+	@{ echo "# Generated by 'make power-sources-top' from the top's floorplan; do not edit."; \
+	  echo "[power]"; cat $(TOP)/power_sources.toml; } > $@.part
+	@grep -q '^sources.VDD = \[\["M9"' $@.part && grep -q '^sources.VSS = \[\["M9"' $@.part \
+	  || { echo "no feed points on M9 in $(TOP)/power_sources.toml"; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+power-sources-top: signoff/mxu_top.power.toml
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 global-top: $(TOP)/3_1_global.odb
 place-top: $(TOP)/3_2_detail.odb
+cts-top: $(TOP)/4_cts.odb
+global-route-top: $(TOP)/5_1_global_route.odb
+route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # SCAN SHIFT
 # The partitions stand as their ports alone: their own chains are shifted
@@ -62,9 +168,10 @@ $(TOP)/mxu_top.png: $(TOP)/picture.stamp
 	  openroad -exit -no_splash flow/mxu_top/picture.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 PICTURES += $(TOP)/mxu_top.png
-ALL_TARGETS += place-top
+ALL_TARGETS += place-top gds-top timing-top
 
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: scan-shift-top synth-top floorplan-top global-top place-top clean-top
+.PHONY: scan-shift-top synth-top floorplan-top global-top place-top cts-top global-route-top route-top \
+  eco-top finish-top gds-top timing-top power-sources-top flat-timing clean-top

@@ -99,12 +99,19 @@ module top_collector (
   assign head_last = entry[read_pointer][64];
 
   // ASSERTIONS
-  // The checks start once a reset has acted, because the state before it is
-  // unknown in a simulation that starts from random values.
-  logic checking = 1'b0;
+  // The checks start once a reset has been held for four cycles, because the
+  // state before it is unknown in a simulation that starts from random values,
+  // and a shorter pulse does not clear every pipeline stage that they compare.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset && reset_cycles == 3'd4) begin
       checking <= 1'b1;
     end
   end

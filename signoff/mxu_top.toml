@@ -1,4 +1,4 @@
-include = "signoff/mxu_top.limits.toml"
+include = ["signoff/mxu_top.limits.toml", "signoff/mxu_top.power.toml"]
 design = "designs/mxu_top.json"
 
 [files]
@@ -90,12 +90,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop reset synchroniser of its domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds both internal resets inactive in shift"
 
 [[crossing]]
 scheme = "synchroniser"

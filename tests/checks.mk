@@ -33,3 +33,14 @@ test: model-check function-part function-top reset-x ci early-part early-top
 	@echo "checks: 7 passed, 0 failed"
 
 .PHONY: model-check function-part function-top early-part early-top test
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each, the
+# partition first because the top's levels check reads its run, and the
+# project's own scripts. It runs outside CI; its failures are the next work.
+signoff: gds-part views-part gds-top timing-part timing-top check-part check-top \
+  scan-shift-part scan-shift-top reset-x reset-x-netlist flat-timing
+	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES)
+
+.PHONY: signoff

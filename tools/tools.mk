@@ -27,7 +27,7 @@ LAYOUT_TOOL_SETTINGS_mxu_top := set_signoff_parts -noise_cures 0; \
 define layout_stage
 @mkdir -p $(3)
 @echo "$(4) of $(1) in $(3)"
-@FLOW_LEVEL=$(1) RESULTS=$(3) LAYOUT_TOOL_SETTINGS='$(LAYOUT_TOOL_SETTINGS_$(1))' \
+@FLOW_LEVEL=$(1) RESULTS=$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_TOOL_SETTINGS='$(LAYOUT_TOOL_SETTINGS_$(1))' \
   laypnr -exit -no_splash -threads $(FLOW_THREADS) $(2) > $(3)/$(4).log 2>&1 \
   || { tail -n 40 $(3)/$(4).log; exit 1; }
 @if grep -E "^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)" $(3)/$(4).log; then \

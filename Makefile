@@ -74,7 +74,7 @@ KIT_SETTINGS = $(PLATFORM_DIR) $(CELL_LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(M
 
 # PARTITION
 PART := $(BUILD)/mxu_part
-LAYOUT_COMMON := flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc
+LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc
 
 $(PART)/synth.stamp: FORCE
 	$(call content_stamp,$(PART_RTL) tools/synth.tcl constraints/mxu_part.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))

@@ -56,7 +56,8 @@ proc open_stage {name} {
   read_sdc $sdc_file
   source $::env(PLATFORM_DIR)/setRC.tcl
 
-  # Settings of the layout tool's own for the level, from the tool layer.
+  # Settings and commands of the layout tool's own, from the tool layer.
+  source $::env(LAYOUT_HOOKS)
   if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
     eval $::env(LAYOUT_TOOL_SETTINGS)
   }

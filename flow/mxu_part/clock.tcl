@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated on M5, the middle of their layers, rather than
 # at the platform's mean value, which is over twice M5's resistance.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes a buffer of its own beside the buffer of the nearest

@@ -163,13 +163,13 @@ foreach inst [$block getInsts] {
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -clk_nets $gate_nets
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $gate_nets
 
 set tree_nets [list [[stage_net [lindex $ring_stages end 1]] getName]]
 dict for {region entry} $regions {
   lappend tree_nets [[lindex $entry 1] getName]
 }
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -clk_nets $tree_nets
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $tree_nets
 set ::clock_tree_built 1
 
 # Insertion delay of a block's clock pin at a slew, midway between the

@@ -14,7 +14,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # LAYOUT
 # The top's stamps also hold the layout tool's own settings for the level.
 TOP_SETTINGS = $(KIT_SETTINGS) $(LAYOUT_TOOL_SETTINGS_mxu_top)
-TOP_LAYOUT_COMMON := flow/lib/start.tcl flow/mxu_top/setup.tcl flow/mxu_top/outline.tcl \
+TOP_LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_top/setup.tcl flow/mxu_top/outline.tcl \
   constraints/mxu_top.sdc $(PART_LEF) $(PART_LIBERTY)
 TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/mxu_top/floorplan.tcl flow/mxu_top/pins.tcl \
   flow/mxu_top/grid.tcl flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl

@@ -1,0 +1,140 @@
+# Flat timing of both levels in one mode (FLAT_MODE), at the slow and the
+# fast corner, on each level's extracted parasitics. The partitions are
+# linked as their own netlist, so paths across their edge are timed through
+# to their registers.
+set mode $::env(FLAT_MODE)
+set report_file $::env(FLAT_REPORT)
+
+proc fail {message} {
+  puts "Error: $message"
+  exit 1
+}
+
+# INPUTS
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set part_netlist $::env(FLAT_PART_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set part_spef $::env(FLAT_PART_SPEF)
+set sdc_file $::env(FLAT_SDC)
+set corner_liberty [dict create \
+  slow [concat $::env(CELL_LIBERTY) $::env(MACRO_LIBERTY)] \
+  fast [concat [string map {_SS_ _FF_} $::env(CELL_LIBERTY)] $::env(MACRO_LIBERTY)]]
+foreach file [concat $top_netlist $part_netlist $top_spef $part_spef $sdc_file {*}[dict values $corner_liberty]] {
+  if {![file readable $file]} {
+    fail "no file $file"
+  }
+}
+
+# DESIGN
+# Only the cells' and SRAMs' Liberty is read, so that each mxu_part
+# instance links to the partition's netlist and not to its view.
+define_corners slow fast
+dict for {corner files} $corner_liberty {
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design mxu_top
+
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == mxu_part" *] {get_full_name $cell}]]
+if {[llength $partitions] != 8} {
+  fail "expected 8 partitions, found [llength $partitions]"
+}
+
+# PARASITICS
+# One extraction serves both corners. The partition's file is read once for
+# each copy, under its instance.
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $part_spef
+}
+
+# CONSTRAINTS
+# The port budgets count from the registers' mean clock arrival, here over
+# both levels' registers. The SRAMs have a typical view only and get the
+# partition's 10% derate.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+
+# Every driver with loads must carry parasitics, or its timing would rest on
+# a wire of no length. Outputs that drive nothing (spare adder outputs, unread
+# SRAM bits) have no wire to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  fail "no parasitic annotation report"
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr unannotated
+  }
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers with loads have no parasitics"
+}
+
+# BOUNDARY
+# A path crosses a partition's edge where it passes one of the partition
+# instances' pins. Paths between registers of the two levels are also
+# reported apart from those that start or end at a port.
+set boundary [get_pins -of_objects [get_cells $partitions]]
+
+proc worst_path {kind corner args} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 \
+    -endpoint_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  lindex $paths 0
+}
+
+proc path_line {label path} {
+  format "%-36s %9.1f  %s -> %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+# SUMMARY
+set report [open $report_file w]
+puts $report "mode $mode"
+puts $report "unannotated_drivers_without_loads $listed"
+foreach corner {slow fast} {
+  foreach {kind check} {max setup min hold} {
+    foreach {scope options} [list all {} boundary [list -through $boundary] \
+      registers [list -from [all_registers] -through $boundary -to [all_registers]]] {
+      set path [worst_path $kind $corner {*}$options]
+      if {$path eq ""} {
+        close $report
+        fail "no $check path ($scope) at the $corner corner in $mode"
+      }
+      puts $report [path_line "worst_${check}_${scope}_${corner}_ps" $path]
+    }
+  }
+}
+close $report
+
+# WORST PATHS ACROSS THE BOUNDARY
+foreach corner {slow fast} {
+  foreach kind {max min} {
+    report_checks -path_delay $kind -corner $corner -through $boundary -group_path_count 5 \
+      -endpoint_path_count 1 -fields {slew capacitance} -digits 1 >> $report_file
+  }
+}
+puts "Flat timing in $mode written to $report_file"

@@ -60,6 +60,36 @@ reduced with ImageMagick.
      - 0
      - 13,381 die
      - ``03_partition_signoff.rst``
+   * - 04
+     - mxu_top
+     - routed, GDS
+     - +25.5
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0 router violations
+     - 140,619 die
+     - ``04_top_route.rst``
+   * - 05
+     - mxu_part
+     - whole sign-off, SIGNOFF PASS
+     - +74.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 13,381 die
+     - ``05_whole_signoff.rst``
+   * - 05
+     - mxu_top
+     - whole sign-off, FAIL on ir only (VDD 2.63%, pending)
+     - +25.5
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 140,619 die
+     - ``05_whole_signoff.rst``
    * - mutants
      - both
      - function checks

@@ -10,36 +10,45 @@ distributor, the result collector and the register ring. It places eight
 hardened copies of one partition, `mxu_part`, each with its own rebanked
 weight buffers (eight 128x64 SRAMs) and a 64x256 scale SRAM.
 
-![The routed partition](runs/mxu_part.png)
+![The routed top](runs/mxu_top.png)
 
-*The routed partition `mxu_part` (103.46 x 129.33 um): buffer 0's four
-128x64 SRAMs on the west edge, buffer 1's on the east, the 64x256 scale SRAM
-at the south centre. Run 02 made it.*
+*The routed top `mxu_top` (918.54 x 153.09 um): eight partitions in one row
+around the centre region, under the M7 to M9 grid (run 04). The routed
+partition is in [runs/mxu_part.png](runs/mxu_part.png) (run 02).*
 
 ## Status
 
-The partition is routed and its whole sign-off run is recorded in
-`runs/`; the top is placed on the 6:1 outline and its routing is the open
-work. Figures below come from commit FIGURES_COMMIT. The design is not signed
-off: only a `signoff run` that ends in SIGNOFF PASS at both levels is.
+Both levels are routed on the 6:1 outline and have a GDS, and the RTL is
+frozen. The partition signs off: `signoff run signoff/mxu_part.toml` ends in
+SIGNOFF PASS (run 05). The top does not sign off yet: its whole run passes
+28 checks, DRC, LVS and the levels check among them, and fails only the static
+IR drop on VDD, 2.63% against its 2.5% share, which stands in
+`signoff/pending` (run 05). The design as a whole is therefore not signed
+off. Figures below come from the runs recorded in `runs/`, made at
+commit eeb0fc6 with the databases of commit ec52910's flow; SRAM power, and
+so power and IR drop, are estimates, because the SRAM views are typical-only.
+
+Still open: the top's IR drop, the top's own LEF and timing views for the
+hand-off (the partition's are built by `make views-part`), and the review
+item's IR split check (the sum of both levels' drops, 3.04% today).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 30 ps setup and 8 ps hold uncertainty | partition: setup +74.8 ps, hold +11.6 ps (FF); top: placed only | 02, sign-off |
-| Ring clock | 10 ns, 300 ps uncertainty | top only; open | - |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 30 ps setup and 8 ps hold uncertainty | partition: setup +74.8 ps, hold +11.6 ps (FF); top: setup +25.5 ps, hold +15.8 ps (FF) | 03, 04 |
+| Ring clock | 10 ns, 300 ps uncertainty | met in both modes at every corner (top slack check) | 04 |
 | Throughput | 256 cycles a 1,024-deep row | 256 (`FIGURE sweep_cycles`) | bench, workload |
 | Results a row | 48 or more | 64 | bench, workload |
 | Read latency, last activation to first result | fixed, kept from the 256x128 design | 45, 53, 69 cycles at groups of 32, 64, 128 | bench, workload |
 | Outline | 6:1 | 918.54 x 153.09 um, 6.000:1 | 02 |
-| Utilisation | 52% partition, 58% top logic | 52.4% placed, 55.0% routed; centre 59.3% placed | 02, check-top |
+| Utilisation | 52% partition, 58% top logic | partition 52.4% placed, 55.0% routed; centre 59.3% placed | 02, check-top |
 | Channels | at most 12 um | 11.86 and 11.90 um, gaps 6.17 um | check-top |
-| Layers | partition M1-M6, top M1-M7, M8-M9 power | partition M1-M6 routed; top open | 02 |
+| Layers | partition M1-M6, top M1-M7, M8-M9 power | partition M1-M6; top signals M1-M7, M8 and M9 power only | 02, 04 |
 | Vt mix | SLVT at most 35% | partition 8.0%, top 2.1% | check-top |
 | Scan | full scan, chains of at most 300 | 16 chains of 198 a partition, 21 at the top (longest 230); shift simulation passes | 02 |
 | Broadcast latency | at most 3 cycles | 2 cycles to every partition | check-top |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.406% (sign-off); top open (estimate: SRAM power is typical-only) | sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.406%, top 2.63% (miss); estimates, SRAM power is typical-only | 05 |
 | SRAM area per partition | 4,440 to 4,450 um2 | 4,445.3 um2 | sign-off |
-| Cells | 26,000 a partition, 15,000 top (planned) | 16,712 a partition routed, 15,063 top placed | 02 |
+| Cells | 26,000 a partition, 15,000 top (planned) | 16,712 a partition and 24,043 at the top, routed; about 158,000 in all | 03, 04 |
 
 ## Using it
 

@@ -28,9 +28,13 @@ off. Figures below come from the runs recorded in `runs/`, made at
 commit eeb0fc6 with the databases of commit ec52910's flow; SRAM power, and
 so power and IR drop, are estimates, because the SRAM views are typical-only.
 
-Still open: the top's IR drop, the top's own LEF and timing views for the
-hand-off (the partition's are built by `make views-part`), and the review
-item's IR split check (the sum of both levels' drops, 3.04% today).
+Still open, each with its figure in `signoff/pending`: the top's IR drop;
+the placement of the `act_*` and `res_*` pins, which `make check-top` finds
+spread wider than the centre region; a script that sums both levels' drops
+(3.04% today against 3%); and the top's own LEF and timing views for the
+hand-off (the partition's are built by `make views-part`). `make signoff`
+holds every step, but its pieces were run one by one here, not as one run
+from a clean checkout.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |

@@ -419,8 +419,12 @@ synchronised in its own domain by two flip-flops. The internal reset is
 asserted from the second edge of the domain's clock after the pin falls until
 the second edge after it rises, so the logic is reset at that edge and runs
 from the third. ``rst_n`` must stay low for at least eight ``clk`` cycles, and
-``ring_rst_n`` for at least four ``ring_clk`` cycles. ``scan_mode`` holds both
-internal resets inactive.
+``ring_rst_n`` for at least four ``ring_clk`` cycles. With ``scan_mode`` and
+``scan_en`` both 1 (shift) both internal resets are inactive. With
+``scan_mode`` 1 and ``scan_en`` 0 (capture) each internal reset follows its
+synchroniser's second stage, as in functional use: a reset pin held low in
+capture resets the domain, and a pattern that loads the synchroniser's second
+stage with 0 asserts the reset for the capture edge.
 
 .. list-table::
    :header-rows: 1

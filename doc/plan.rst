@@ -295,8 +295,11 @@ Resets
 Both resets are active low and asynchronous at the pins, ``rst_n`` for the
 core and ``ring_rst_n`` for the ring. Each is synchronised in its own domain,
 and every flop uses a synchronous reset, because ASAP7's scan flop has no
-asynchronous reset. ``scan_mode`` holds both internal resets inactive. The
-partitions' ``rst_n`` is the top's synchronised core reset, taken through the
+asynchronous reset. ``scan_mode`` holds both internal resets inactive only
+while ``scan_en`` shifts. In capture the second stage of each synchroniser,
+which the chain loads, drives the internal reset, so that test patterns reach
+the reset's branches and every flop's reset input; a reset stuck inactive
+would otherwise pass every pattern. The partitions' ``rst_n`` is the top's synchronised core reset, taken through the
 channel stage of the half like a data signal.
 
 The registers that the ring reaches live in the core domain and reset with it.

@@ -3,6 +3,7 @@ module mxu_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic scan_mode,
+  input  logic scan_en,
   output logic reset
 );
 
@@ -15,6 +16,9 @@ module mxu_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign reset = ~second_stage & ~scan_mode;
+  // Scan holds the reset inactive only while it shifts. In capture the
+  // synchroniser's second stage, loaded by the chain, drives it, so that the
+  // reset's branches and the reset inputs of the flops are tested as well.
+  assign reset = ~second_stage & ~(scan_mode & scan_en);
 
 endmodule

@@ -54,6 +54,7 @@ module mxu_top
     .clk       (clk),
     .rst_n_pin (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .reset     (reset)
   );
 
@@ -61,6 +62,7 @@ module mxu_top
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .reset     (ring_reset)
   );
 

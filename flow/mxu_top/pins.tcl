@@ -32,11 +32,15 @@ set_io_pin_constraint -region top:[expr {$centre_x + 1}]-$weight_east \
   -pin_names [bit_names wt_data 128 255]
 
 # ACTIVATIONS, RESULTS AND THE TOP'S CHAINS, SOUTH EDGE
-set_io_pin_constraint -region bottom:[expr {$centre_x - 30}]-[expr {$centre_x - 6}] \
+# All 177 pins stay under the centre region: about 17 um at two M5 tracks,
+# and 2.5 um more for the M5 straps that they keep clear of.
+set south_inset 0.3
+set scan_half_span 3.2
+set_io_pin_constraint -region bottom:[expr {$centre_left + $south_inset}]-[expr {$centre_x - $scan_half_span}] \
   -pin_names [port_names act_*]
-set_io_pin_constraint -region bottom:[expr {$centre_x - 6}]-[expr {$centre_x + 6}] \
+set_io_pin_constraint -region bottom:[expr {$centre_x - $scan_half_span}]-[expr {$centre_x + $scan_half_span}] \
   -pin_names [concat [bit_names scan_in 128 148] [bit_names scan_out 128 148]]
-set_io_pin_constraint -region bottom:[expr {$centre_x + 6}]-[expr {$centre_x + 30}] \
+set_io_pin_constraint -region bottom:[expr {$centre_x + $scan_half_span}]-[expr {$centre_right - $south_inset}] \
   -pin_names [port_names res_*]
 
 # PARTITION CHAINS, SOUTH EDGE BELOW EACH PARTITION

@@ -92,4 +92,21 @@ reset-x-bad-input:
 	  echo "the bad input was not caught"; exit 1; fi
 	@echo "bad input caught"
 
-.PHONY: check-top check-top-bad-inputs reset-x reset-x-netlist reset-x-layout reset-x-bad-input
+# IR SPLIT
+# The drops of the two levels add on each rail, and the rail may drop 3% of
+# the supply in all. The reports are the sign-off runs' own.
+IR_RAIL_LIMIT := 3.0
+
+ir-split:
+	python3 scripts/ir_split.py --block $(SIGNOFF_OUT)/mxu_part/report.json \
+	  --top $(SIGNOFF_OUT)/mxu_top/report.json --limit $(IR_RAIL_LIMIT)
+
+# A rail over the limit and a drop that cannot be read must both fail.
+ir-split-bad-inputs:
+	@! python3 scripts/ir_split.py --block tests/ir_split/block.json --top tests/ir_split/top.json \
+	  --limit $(IR_RAIL_LIMIT) || { echo "the rail over the limit passed"; exit 1; }
+	@! python3 scripts/ir_split.py --block tests/ir_split/block.json --top tests/ir_split/unread.json \
+	  --limit $(IR_RAIL_LIMIT) || { echo "the unread drop passed"; exit 1; }
+	@echo "ir split bad inputs: both failed, as they must"
+
+.PHONY: ir-split ir-split-bad-inputs check-top check-top-bad-inputs reset-x reset-x-netlist reset-x-layout reset-x-bad-input

@@ -125,6 +125,61 @@ $(BUILD)/flat_timing.txt: $(BUILD)/flat_timing_func.txt $(BUILD)/flat_timing_shi
 
 flat-timing: $(BUILD)/flat_timing.txt
 
+# TOP VIEWS
+# The top as a block for the chip: its abstract and one Liberty view a
+# corner, each from a session of its own, with the partitions' views of the
+# same corner. The constraints leave out the port driving cell and the
+# derates, as the partition's do.
+TOP_VIEWS := $(TOP)/views
+TOP_LEF := $(TOP_VIEWS)/mxu_top.lef
+
+$(TOP_VIEWS)/views.stamp: $(TOP)/final.odb $(PART_LIBERTY) FORCE
+	$(call content_stamp,$(TOP)/final.def constraints/mxu_top.sdc flow/lib/block_views.tcl \
+	  $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib),$(TOP_SETTINGS) $(LAYOUT_VERSION))
+
+$(TOP_VIEWS)/mxu_top.sdc: $(TOP_VIEWS)/views.stamp
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/mxu_top.sdc > $@
+
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_NAME = mxu_top_$*
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_CELL = mxu_top
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_LIBERTY = $(CORNER_LIBERTY_$*) $(MACRO_LIBERTY) $(PART_VIEWS)/mxu_part_$*.lib
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_ODB = $(TOP)/final.odb
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_ROUTED = 1
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_SDC = $(TOP_VIEWS)/mxu_top.sdc
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_LIB = $@
+$(TOP_VIEWS)/mxu_top_slow.lib: export VIEW_LEF = $(TOP_LEF)
+$(TOP_VIEWS)/mxu_top_%.lib: $(TOP_VIEWS)/mxu_top.sdc
+	$(call layout_stage,mxu_top,flow/lib/block_views.tcl,$(TOP_VIEWS),mxu_top_$*)
+
+$(TOP_LEF): $(TOP_VIEWS)/mxu_top_slow.lib
+	@test -f $@
+
+views-top: $(TOP_LEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mxu_top_$(corner).lib)
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, timing views,
+# netlist, parasitics and the constraints by mode (SIGNOFF_MODE selects func
+# or shift when they are read).
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds-part views-part gds-top views-top $(PART)/final.spef $(TOP)/final.spef
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
+	@cp $(PART)/final.gds $(HANDOFF)/mxu_part/mxu_part.gds
+	@cp $(PART_LEF) $(PART_VIEWS)/mxu_part_*.lib $(HANDOFF)/mxu_part/
+	@cp $(PART)/final.v $(HANDOFF)/mxu_part/mxu_part.v
+	@cp $(PART)/final.spef $(HANDOFF)/mxu_part/mxu_part.spef
+	@cp constraints/mxu_part.sdc $(HANDOFF)/mxu_part/
+	@cp $(TOP)/final.gds $(HANDOFF)/mxu_top/mxu_top.gds
+	@cp $(TOP_LEF) $(TOP_VIEWS)/mxu_top_*.lib $(HANDOFF)/mxu_top/
+	@cp $(TOP)/final.v $(HANDOFF)/mxu_top/mxu_top.v
+	@cp $(TOP)/final.spef $(HANDOFF)/mxu_top/mxu_top.spef
+	@cp constraints/mxu_top.sdc $(HANDOFF)/mxu_top/
+	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
+
+.PHONY: views-top handoff
+
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of
 # the floorplan.

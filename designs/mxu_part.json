@@ -41,13 +41,14 @@
       "+test=specials",
       "+test=backpressure +seed=3",
       "+test=gaps +seed=5",
-      "+test=scaleload +phase=0",
-      "+test=scaleload +phase=1",
+      "+test=scaleload",
       "+test=fiverow",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=malformed",
-      "+test=ring"
+      "+test=ring",
+      "+test=groupswitch",
+      "+test=scan_reset"
     ],
     "timescale": "1ns/1ps"
   },

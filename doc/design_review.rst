@@ -188,3 +188,69 @@ stated.
      - The IR check of the sign-off run at each level, with the pads as
        sources (passed at the partition; open at the top). The IR split
        check (not written yet).
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was run on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 27 30
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - S1
+     - With one 256-bit scale write register, a read in the cycle after a
+       word's high half delays the write, and the next word's low half then
+       overwrites the low half still waiting.
+     - Already handled. The low half has a register of its own, and the word
+       register is loaded only with the high half, so a waiting word keeps
+       both halves for the one cycle it can wait.
+     - The scale store's unit testbench (``make unit-scale-store``), with a
+       read after the first high half, after the second and after both, and
+       every word read back. It fails on a copy with one shared register. The
+       RTL assertion that a complete word is written before the next is
+       assembled.
+   * - S2
+     - A single running maximum exponent loses the maxima of a row with groups
+       of 32 that follows a row with groups of 128 without a gap, because
+       several short groups complete while the long group still drains.
+     - Already handled. The delay line queues the exponent and the special
+       flag of every complete group, eight entries.
+     - ``mxu_tb`` run groupswitch: every change of group size between 32, 64
+       and 128 with no idle cycle at the port, neighbouring rows with
+       exponents far apart, and Inf and NaN groups beside clean ones, every
+       result checked. The specification now also states the lag that such a
+       row inherits.
+   * - S3
+     - The weight stream carries no address, and the plan never gives the beat
+       order, so RTL, model and testbench can agree on an order that the
+       weight-fetch unit does not send.
+     - Already handled in the specification, whose tile load table gives
+       partition, row, scale word and half for every beat, and the bit of
+       every K position, column, scale and zero-point. The weight-fetch unit
+       is outside this block, so the order is an integration item.
+     - The model test that builds all 1,280 beats from the table alone and
+       compares them both ways. It fails on a copy with the scale halves
+       swapped.
+   * - S4
+     - Weight and zero-point codes could be read as signed or unsigned, which
+       flips the sign of a product (0xF with zero-point 0x7 gives 8 or -8).
+     - Already handled. The specification states both as unsigned, 0 to 15.
+     - The hand-computed model test for 0xF and 0x7 (+256.0 for 32
+       activations of 1.0), which fails on a signed reading, and the same row
+       in ``mxu_tb`` run groupswitch.
+   * - S5
+     - ``scan_mode`` held both internal resets inactive in capture as well as
+       in shift, so a reset branch stuck inactive passed every test pattern.
+     - Fixed. The resets are held inactive only while ``scan_en`` is 1, and in
+       capture each follows its synchroniser's second stage, which the chain
+       loads.
+     - ``mxu_tb`` run scan_reset: a core reset and a ring reset in capture,
+       mid-traffic, must act as in functional use. It fails on the previous
+       RTL. Test patterns with the reset active belong to the test program,
+       which this block does not build.

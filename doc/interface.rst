@@ -307,6 +307,13 @@ for 128. This is the read latency of the 256x128 design seen at the ports, and
 the rebanked buffer keeps it. The pipeline stages that give it are listed in
 the plan.
 
+The delay line passes one beat a cycle, so a row that follows another with no
+idle cycle at the port keeps the lag of the largest group size since the line
+last ran empty. After a row with groups of 128, a row with groups of 32 that
+follows without a gap gives its first result 69 edges after its last beat, not
+45. Each cycle without an activation beat takes one cycle off that lag, down to
+the row's own 37 + G/4. Results and their order do not depend on it.
+
 Malformed streams
 ~~~~~~~~~~~~~~~~~
 

@@ -386,6 +386,57 @@ def fiverow():
     return full_rows(1006, "fiverow", 4, 5, (mxu.BF16, mxu.E5M2, mxu.E4M3, mxu.BF16))
 
 
+# UNSIGNED CODES
+# Columns whose weight and zero-point codes in group 0 read differently as
+# signed values, each with a scale of 1.0
+CODE_COLUMNS = {3: (0xF, 0x7), 20: (0x7, 0xF), 45: (0xF, 0x0), 62: (0x8, 0x0)}
+
+
+def set_code_columns(tile):
+    for n, (weight, zero) in CODE_COLUMNS.items():
+        tile.scales[0][n] = 0x3C00
+        tile.zeros[0][n] = zero
+        for k in range(32):
+            tile.weights[k][n] = weight
+
+
+def code_row():
+    """One group of 32 BF16 elements of 1.0."""
+    return pack_lanes([0x3F80] * 32)
+
+
+# GROUP SIZE SWITCHES
+
+def with_lane(beats, beat, lane, value):
+    beats = list(beats)
+    beats[beat] = beats[beat] & ~(0xFFFF << (16 * lane)) | value << (16 * lane)
+    return beats
+
+
+def groupswitch():
+    rng = random.Random(1007)
+    case = Case("groupswitch")
+    tile = random_tile(rng)
+    set_code_columns(tile)
+    case.tiles.append(tile)
+
+    # Neighbouring rows sit 2**80 apart, so an element aligned against the
+    # other row's group exponent is dropped or saturates.
+    plan = [(128, 40), (32, -40), (128, 40), (64, -40), (32, 40),
+            (128, -40), (32, 40), (64, -40), (128, 40)]
+    for group, center in plan:
+        case.row(config_value(mxu.BF16, group), draw_row(rng, mxu.BF16, 128, center))
+
+    # Inf and NaN groups beside clean ones across each switch
+    case.row(config_value(mxu.BF16, 32), with_lane(draw_row(rng, mxu.BF16, 128, 0), 127, 2, 0x7FC0))
+    case.row(config_value(mxu.BF16, 128), draw_row(rng, mxu.BF16, 128, 0))
+    case.row(config_value(mxu.BF16, 64), with_lane(draw_row(rng, mxu.BF16, 128, 0), 0, 1, 0x7F80))
+    case.row(config_value(mxu.E5M2, 32), draw_row(rng, mxu.E5M2, 128, 6))
+    case.row(config_value(mxu.BF16, 128), with_lane(draw_row(rng, mxu.BF16, 128, -3), 110, 3, 0xFF80))
+    case.row(config_value(mxu.BF16, 32), code_row(), tile_end=True)
+    return case
+
+
 # Events that a case must reach, as counted by the model
 REQUIRED_EVENTS = {
     "specials": ("element_special", "element_subnormal", "element_zero", "align_dropped",
@@ -395,6 +446,7 @@ REQUIRED_EVENTS = {
                  "add_flush", "add_overflow", "add_cancel", "add_infinity_cancel",
                  "row_special"),
     "malformed": ("group_short",),
+    "groupswitch": ("element_special", "row_special"),
 }
 
 CASES = {
@@ -404,6 +456,7 @@ CASES = {
     "malformed": malformed,
     "scaleload": scaleload,
     "fiverow": fiverow,
+    "groupswitch": groupswitch,
 }
 
 

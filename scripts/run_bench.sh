@@ -25,8 +25,8 @@ printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=specials" "+test=backpressure +seed=3" "+test=gaps +seed=5"
-        "+test=scaleload +phase=0" "+test=scaleload +phase=1" "+test=fiverow" "+test=core_reset"
-        "+test=ring_reset" "+test=malformed" "+test=ring")
+        "+test=scaleload" "+test=fiverow" "+test=core_reset" "+test=ring_reset" "+test=malformed"
+        "+test=ring" "+test=groupswitch" "+test=scan_reset")
 fi
 
 failed=0

@@ -1,5 +1,6 @@
 # CHECKS
 # The project's test command is `make test`: the model's own checks, the
+# scale store's unit testbench, the IR split check on its bad inputs, the
 # sign-off command's function checks at both levels (mutants included), the
 # four-state reset simulation, the flow through global placement of the
 # partition with its equivalence and target checks, and the early sign-off
@@ -10,6 +11,25 @@ SIGNOFF_CORES := 8
 model-check:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	python3 -m model.cases --check
+
+# UNIT TESTBENCHES
+# The partition's scale store alone, with reads that take the single port
+# between the halves of a word. SCALE_STORE_RTL can name another copy of the
+# store.
+UNITS := $(BUILD)/units
+SCALE_STORE_RTL := rtl/part_scale_store.sv
+SCALE_STORE_SOURCES = rtl/mxu_clock_gate.sv rtl/mxu_sram_64x256.sv rtl/macros/fakeram7_64x256.sv \
+  sim/cells/ICGx1_ASAP7_75t_L.v $(SCALE_STORE_RTL) tests/units/scale_store_tb.sv
+
+unit-scale-store:
+	@rm -rf $(UNITS)/scale_store
+	@mkdir -p $(UNITS)/scale_store
+	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module scale_store_tb -Mdir $(UNITS)/scale_store/obj $(SCALE_STORE_SOURCES) \
+	  > $(UNITS)/scale_store/build.log 2>&1 || { tail -n 20 $(UNITS)/scale_store/build.log; exit 1; }
+	@$(UNITS)/scale_store/obj/Vscale_store_tb > $(UNITS)/scale_store/run.log 2>&1 \
+	  || { grep -h "^FAIL" $(UNITS)/scale_store/run.log | head -n 10; grep -h "^SCALE STORE" $(UNITS)/scale_store/run.log; exit 1; }
+	@grep -h "^SCALE STORE PASS" $(UNITS)/scale_store/run.log
 
 function-part:
 	signoff run signoff/mxu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
@@ -29,10 +49,10 @@ early-top: $(BUILD)/mxu_top/synth.v views-part
 	signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.early
 
-test: model-check function-part function-top reset-x ci early-part early-top
-	@echo "checks: 7 passed, 0 failed"
+test: model-check unit-scale-store ir-split-bad-inputs function-part function-top reset-x ci early-part early-top
+	@echo "checks: 9 passed, 0 failed"
 
-.PHONY: model-check function-part function-top early-part early-top test
+.PHONY: model-check unit-scale-store function-part function-top early-part early-top test
 
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on each, the
@@ -42,5 +62,6 @@ signoff: gds-part views-part gds-top timing-part timing-top check-part check-top
   scan-shift-part scan-shift-top reset-x reset-x-netlist flat-timing
 	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory ir-split
 
 .PHONY: signoff

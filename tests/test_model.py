@@ -238,6 +238,25 @@ def test_hand_computed_row():
         assert results[n] == fp32_bits(-255 * (w - 8) / 512 - 21 * (w - 3) / 16)
 
 
+# UNSIGNED CODES
+
+def test_codes_are_unsigned():
+    # 32 elements of 1.0 at scale 1.0 give 32 (w - z). Weight 0xF with zero-point
+    # 0x7 is +8 (signed codes would give -1 - 7 = -8), weight 0x7 with 0xF is -8,
+    # 0xF with 0x0 is +15 and 0x8 with 0x0 is +8.
+    empty = [[0] * mxu.COLUMNS for _ in range(mxu.GROUPS)]
+    tile = mxu.Tile([[0] * mxu.COLUMNS for _ in range(mxu.K_MAX)], empty,
+                    [list(row) for row in empty])
+    cases.set_code_columns(tile)
+    assert (tile.weights[31][3], tile.zeros[0][3], tile.scales[0][3]) == (0xF, 0x7, 0x3C00)
+
+    results = mxu.row_results(cases.config_value(mxu.BF16, 32), cases.code_row(), tile)
+    assert results[3] == 0x43800000  # 256.0
+    assert results[20] == 0xC3800000  # -256.0
+    assert results[45] == 0x43F00000  # 480.0
+    assert results[62] == 0x43800000  # 256.0
+
+
 # TILE LOAD ORDER
 
 def test_tile_beat_positions():
@@ -252,6 +271,50 @@ def test_tile_beat_positions():
     assert [index for index, beat in enumerate(beats) if beat] == [517, 1103]
     assert beats[517] == 0xF << 204
     assert beats[1103] == 0x9ABCD << 192
+
+
+def test_tile_beats_follow_the_load_table():
+    tile = cases.random_tile(random.Random(16), spare=True)
+    half = (1 << 128) - 1
+
+    weight_rows = {}
+    for partition in range(8):
+        for r in range(256):
+            value = 0
+            for i in range(4):
+                for c in range(8):
+                    value |= tile.weights[4 * r + i][8 * partition + c] << (32 * i + 4 * c)
+            weight_rows[partition, r] = value
+
+    scale_words = {}
+    for partition in range(8):
+        for g in range(32):
+            value = 0
+            for c in range(8):
+                n = 8 * partition + c
+                value |= (tile.scales[g][n] | tile.zeros[g][n] << 16 | tile.spare[g][n] << 20) << (32 * c)
+            scale_words[partition, g] = value
+
+    expected = []
+    for b in range(1280):
+        if b < 1024:
+            q, r = (b >> 8) & 3, b & 0xFF
+            low, high = weight_rows[q, r], weight_rows[q + 4, r]
+        else:
+            s = b - 1024
+            q, g, h = (s >> 6) & 3, (s >> 1) & 0x1F, s & 1
+            low = (scale_words[q, g] >> (128 * h)) & half
+            high = (scale_words[q + 4, g] >> (128 * h)) & half
+        expected.append(high << 128 | low)
+
+    beats = tile.beats()
+    assert len(beats) == len(expected)
+    for b, (got, want) in enumerate(zip(beats, expected)):
+        assert got == want, f"beat {b}"
+
+    again = mxu.Tile.from_beats(expected)
+    assert (again.weights, again.scales, again.zeros, again.spare) == \
+        (tile.weights, tile.scales, tile.zeros, tile.spare)
 
 
 def test_tile_round_trip():

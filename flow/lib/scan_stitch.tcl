@@ -48,6 +48,7 @@ proc hilbert_index {order x y} {
 set flops {}
 set clock_of [dict create]
 set falling_of [dict create]
+set branch_of [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master -> edge]} {
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
   }
   set falling [expr {$edge eq "L"}]
   set net [[$inst findITerm CLK] getNet]
+  dict set branch_of [$inst getName] [$net getName]
   set port ""
   for {set depth 0} {$depth < 16 && $port eq ""} {incr depth} {
     stop_on {$net eq "NULL"} "the clock of [$inst getName] is not connected"
@@ -149,6 +151,19 @@ foreach domain $scan_domains {
   foreach stretch $stretches entry $bits {
     set bit [lindex $entry 1]
     set members [lindex $stretch 1]
+
+    # Where the level asks for it, the flops on one clock net (one gate's
+    # branch, since the tree is not built yet) follow each other in the
+    # curve's order. Links between branches carry their skew, and at the top
+    # nearly every such link needed hold delay.
+    if {[info exists scan_group_by_branch] && $scan_group_by_branch} {
+      set branches [dict create]
+      foreach inst $members {
+        dict lappend branches [dict get $branch_of [$inst getName]] $inst
+      }
+      set members [concat {*}[dict values $branches]]
+    }
+
     set falling_members {}
     set rising_members {}
     foreach inst $members {

@@ -61,6 +61,7 @@ set scan_out_port scan_out
 set scan_domains {{clk 20 128} {ring_clk 1 148}}
 set scan_chain_limit 300
 set scan_sync_first_stage *first_stage*
+set scan_group_by_branch 1           ;# a chain's flops gate by gate
 set after_scan_swap {flow/mxu_top/fences.tcl}
 
 # PLACEMENT
@@ -90,6 +91,6 @@ set macro_clock_pins {u_part*/clk}
 # corner, against its 300 ps hold uncertainty. Delay cells give that with
 # far fewer cells than buffers, so hold repair may use them.
 set setup_margin 25                 ;# ps
-set hold_margin 20                  ;# ps, sign-off read scan links 17 ps worse
+set hold_margin 12                  ;# ps, sign-off read hold 2 ps below the flow
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40          ;# of the cells, most of it on the ring

@@ -637,7 +637,8 @@ Power grid and IR drop
   M4 rails, and the power pins on M6.
 - Top: the same lower grid in the channels and the centre region, M7 straps over
   the whole die that join the partitions' M6 pins, and M8 and M9 for power
-  alone.
+  alone. Each rail's M7 straps are 5.4 um apart, so every M6 pin strap of a
+  partition meets the top at a via every 5.4 um.
 - We take the chip to feed each supply through pads on the M9 straps at a
   50 um pitch, and analyse the top with those points as its only sources. This
   assumption is part of the specification.
@@ -646,6 +647,14 @@ The static drop may be 3% of the supply on each rail, and the drops of the two
 levels add. We share the 3% out as 0.5% inside the partition, measured from its
 M6 pins, and 2.5% at the top, from the pads to the partitions' pins. At the
 nominal 0.7 V these are 3.5 mV and 17.5 mV.
+
+The drop analysis at the top sees a partition as one instance with its
+signed-off power, and draws that current at the middle of each of its M6 pin
+straps. Most of the top's drop is therefore along those straps, from the
+nearest M7 via to the middle. With M7 straps at 10.8 um the worst partition
+read 18.4 mV, over the 17.5 mV share, and the top's own grid in the channels and
+the centre no more than 7.6 mV. Halving the M7 pitch doubles the vias on each
+pin strap and shortens that stretch.
 
 The macros draw 1.2 mW per 128x64 and 2.0 mW per 64x256 at 800 MHz, which is
 11.6 mW for a partition and 92.8 mW for the block. These figures come from the

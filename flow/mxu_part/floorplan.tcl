@@ -64,7 +64,7 @@ while 1 {
   set die_height [expr {$core_height + 2 * $core_margin}]
   set core_width [core_width_for $core_height]
   set die_width [expr {$core_width + 2 * $core_margin}]
-  set centre_width [snap_up [expr {$centre_cell_area / $centre_utilisation / $die_height}] $site_width]
+  set centre_width [snap_up [expr {($centre_cell_area + $centre_hold_area) / $centre_utilisation / $die_height}] $site_width]
   set top_height [snap_down [expr {$top_bottom + $die_height + $channel_height}] $row_height]
   set top_width [expr {$gap_count * $part_gap + $part_count * ($die_width + $part_grid) + $centre_width}]
   if {$top_width <= $die_aspect * $top_height} {

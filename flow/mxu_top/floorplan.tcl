@@ -124,7 +124,9 @@ foreach inst [$block getInsts] {
     set centre_area [expr {$centre_area + $area}]
   }
 }
-set centre_width [snap_up [expr {$centre_area / $centre_utilisation / $part_height}] $site_width]
+# The ring's scan links take delay cells that synthesis does not show, so
+# the centre is sized with them.
+set centre_width [snap_up [expr {($centre_area + $centre_hold_area) / $centre_utilisation / $part_height}] $site_width]
 
 # PARTITION ORIGINS AND DIE
 # Four partitions stand on either side of the centre, with equal gaps

@@ -9,5 +9,6 @@ set gap_count 10
 set channel_height 12.0             ;# north and south channels, full length
 set part_grid 0.192                 ;# partition origins on the M5 and M7 tracks
 set centre_utilisation 0.58         ;# top cells over the centre region
-set centre_cell_area 2142.4         ;# um2, top cells outside the channel stages and the ring's hold cells
+set centre_cell_area 1988.7         ;# um2, top cells outside the channel stages, at the top's floorplan
+set centre_hold_area 153.7          ;# um2, delay cells on the ring's scan links, routed
 set aspect_tolerance 0.005          ;# a larger miss calls for a new centre_cell_area

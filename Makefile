@@ -263,11 +263,11 @@ define picture
   || { tail -n 20 $(3).log; exit 1; }
 endef
 
-$(PART)/picture.stamp: $(PART)/3_2_detail.odb FORCE
-	$(call content_stamp,$(PART)/3_2_detail.def flow/lib/picture.tcl,)
+$(PART)/picture.stamp: $(PART)/final.odb FORCE
+	$(call content_stamp,$(PART)/final.def flow/lib/picture.tcl,)
 
 $(PART)/mxu_part.png: $(PART)/picture.stamp
-	$(call picture,mxu_part,$(PART)/3_2_detail.def,$@,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	$(call picture,mxu_part,$(PART)/final.def,$@,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 PICTURES := $(PART)/mxu_part.png
 

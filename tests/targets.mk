@@ -1,8 +1,8 @@
 # TOP TARGETS
 # The top's outline, partitions, channels, centre, pins, layers, Vt mix,
-# scan chains and broadcast stages, on the placed top, and on the routed top
-# once the flow has written it. These rules read the layouts as they stand
-# and never start a flow stage, and a missing file fails them.
+# scan chains and broadcast stages, on the placed top (check-top) and on the
+# routed top (check-top-routed). check-top reads the layout as it stands and
+# never starts a flow stage, and a missing file fails it.
 TOP_DIR := $(BUILD)/mxu_top
 TARGET_REPORTS := $(BUILD)/checks/top_targets
 PART_VT_DEF = $(firstword $(wildcard $(PART)/final.def) $(PART)/3_2_detail.def)
@@ -20,11 +20,10 @@ endef
 
 check-top:
 	$(call top_targets,3_2_detail,$(TARGET_REPORTS)/3_2_detail.txt,)
-ifneq ($(wildcard $(TOP_DIR)/final.def),)
+
+# The routed top, which the sign-off recipe builds first.
+check-top-routed: $(TOP_DIR)/final.odb
 	$(call top_targets,final,$(TARGET_REPORTS)/final.txt,--routed)
-else
-	@echo "top targets of final: not checked, the top is not routed yet"
-endif
 
 # Each bad input is a copy of the placed top's files with one target broken,
 # and the check of that target must fail on it.
@@ -109,4 +108,4 @@ ir-split-bad-inputs:
 	  --limit $(IR_RAIL_LIMIT) || { echo "the unread drop passed"; exit 1; }
 	@echo "ir split bad inputs: both failed, as they must"
 
-.PHONY: ir-split ir-split-bad-inputs check-top check-top-bad-inputs reset-x reset-x-netlist reset-x-layout reset-x-bad-input
+.PHONY: ir-split ir-split-bad-inputs check-top check-top-routed check-top-bad-inputs reset-x reset-x-netlist reset-x-layout reset-x-bad-input

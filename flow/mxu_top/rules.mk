@@ -206,19 +206,19 @@ gds-top: $(TOP)/final.gds
 # SCAN SHIFT
 # The partitions stand as their ports alone: their own chains are shifted
 # in the partition's run.
-$(TOP)/scan_shift.passed: $(TOP)/3_2_detail.odb $(PART)/final.odb scripts/scan_shift.py $(SHIFT_MODELS)
-	$(call scan_shift,mxu_top,$(TOP)/3_2_detail.v,$(TOP)/scan_chains.tsv,$(TOP)/scan_shift,--block mxu_part $(PART)/final.v)
+$(TOP)/scan_shift.passed: $(TOP)/final.odb $(PART)/final.odb scripts/scan_shift.py $(SHIFT_MODELS)
+	$(call scan_shift,mxu_top,$(TOP)/final.v,$(TOP)/scan_chains.tsv,$(TOP)/scan_shift,--block mxu_part $(PART)/final.v)
 	@touch $@
 
 scan-shift-top: $(TOP)/scan_shift.passed
 
 # PICTURE
-$(TOP)/picture.stamp: $(TOP)/3_2_detail.odb FORCE
-	$(call content_stamp,$(TOP)/3_2_detail.def flow/mxu_top/picture.tcl,)
+$(TOP)/picture.stamp: $(TOP)/final.odb FORCE
+	$(call content_stamp,$(TOP)/final.def flow/mxu_top/picture.tcl,)
 
 $(TOP)/mxu_top.png: $(TOP)/picture.stamp
 	@echo "picture of mxu_top in $@"
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/3_2_detail.def PICTURE_PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF)" \
 	  openroad -exit -no_splash flow/mxu_top/picture.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 

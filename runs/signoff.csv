@@ -1,5 +1,6 @@
 name,figure,value
 mxu_part,bench_fiverow_cycles,263
+mxu_part,bench_groupswitch_idle_cycles,0
 mxu_part,bench_row_outputs,64
 mxu_part,bench_sweep_cycles,256
 mxu_part,cell_area_um2,2592.38
@@ -15,18 +16,19 @@ mxu_part,synth_cells,12226
 mxu_part,timed_endpoints,17591
 mxu_part,wire_length_um,142664
 mxu_top,bench_fiverow_cycles,263
+mxu_top,bench_groupswitch_idle_cycles,0
 mxu_top,bench_row_outputs,64
 mxu_top,bench_sweep_cycles,256
-mxu_top,cell_area_um2,3791.31
+mxu_top,cell_area_um2,3203.18
 mxu_top,core_area_um2,140619
 mxu_top,die_area_um2,140619
 mxu_top,excepted_endpoints,892
 mxu_top,exceptions,10
-mxu_top,hold_slack_ns,0.015809
+mxu_top,hold_slack_ns,0.009258
 mxu_top,max_delays_ns,1.25
 mxu_top,period_ns,1.25
-mxu_top,power_mw,316.906
-mxu_top,setup_slack_ns,0.025521
-mxu_top,synth_cells,10155
+mxu_top,power_mw,315.811
+mxu_top,setup_slack_ns,0.048822
+mxu_top,synth_cells,10170
 mxu_top,timed_endpoints,28329
-mxu_top,wire_length_um,532434
+mxu_top,wire_length_um,519517

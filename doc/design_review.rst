@@ -62,8 +62,7 @@ stated.
        top's size. The 300 ps hold uncertainty stays in both modes.
      - The scan shift simulation through every chain, the ring chain included
        (``make scan-shift-part scan-shift-top``). Hold in the shift mode at the
-       fast corner in the sign-off run (passed at the partition; open at the
-       top until its routed run).
+       fast corner in the sign-off run (passed at both levels, run 06).
    * - R5
      - A tile load is 1,280 beats, exactly five rows of 256 cycles. The buffer
        frees only after the last row's reads and the load has its own
@@ -144,16 +143,15 @@ stated.
      - Status and read data cross back under the same handshake and stand
        still while the acknowledge is high.
      - ``mxu_tb`` runs ring and malformed, with register reads. The
-       crossings check of the sign-off run (open until the top's routed
-       run).
+       crossings check of the sign-off run (passed at the top, run 06).
    * - L5
      - A ring port register on the falling edge leaves 5 - 4.5 - 0.3 = 0.2 ns
        for the wire from the west edge to the ring node.
      - low
      - The ring's port registers stay on the rising edge, and only the ring
        stage takes the falling edge.
-     - Setup on the ring ports at the slow corner in the sign-off run (open
-       until the top's routed run). ``mxu_tb`` run ring.
+     - Setup on the ring ports at the slow corner in the sign-off run
+       (passed, run 06). ``mxu_tb`` run ring.
    * - L6
      - A register on a test port or a reset adds a flop that no chain or reset
        reaches, and moves the reset timing that the interface states.
@@ -186,8 +184,8 @@ stated.
      - The feeds are modelled as pads on the M9 straps at a 50 um pitch, and
        the partition's logic power is measured as soon as it is placed.
      - The IR check of the sign-off run at each level, with the pads as
-       sources (passed at the partition; open at the top). The IR split
-       check (not written yet).
+       sources (passed at both levels, run 06). The IR split check
+       (``make ir-split``), which sums both levels' drops on each rail.
 
 Second review of the plan
 -------------------------

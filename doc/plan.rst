@@ -410,7 +410,10 @@ it at every run).
   12,880 um2, so for a height *h* its width is 12,880 / (h - 2.16) + 2.16 um
   (a core margin of 1.08 um on each side).
 - Centre region. As high as a partition, it holds the top's 1,989 um2 of cells
-  outside the channel stages at 58%, so it is 3,429 / h um wide.
+  outside the channel stages and the 153.7 um2 of delay cells that the ring's
+  scan links take (R4), at 58%, so it is 3,694 / h um wide. Synthesis does not
+  show those delay cells, so the top's floorplan adds them to the cells it
+  measures.
 - Die. It is h + 23.76 um high (two channels, snapped to the rows) and eight
   partitions, the centre and ten 6 um gaps long, so 6:1 needs
   6(h + 23.76) = 8 w(h) + 3,429 / h + 60.
@@ -430,16 +433,16 @@ The fewest whole rows for which the die is at least 6:1 are 479. The results:
      - 103.46 x 129.33 (core 101.30 x 127.17)
      - 52.4% placed, 55.0% routed
    * - centre region
-     - 26.5 x 129.33
-     - 59.3% placed
+     - 28.7 x 129.33
+     - 66.4% routed
    * - north and south channels
      - 11.86 and 11.90 high
      -
    * - gaps
-     - 6.17 between partitions, 7.5 to 7.7 at the die's ends
+     - 6.17 between partitions, 6.53 and 6.56 at the die's ends
      -
 
-The 2.8 um that 6:1 leaves over is added to the two end gaps. The macro columns
+The 0.7 um that 6:1 leaves over is added to the two end gaps. The macro columns
 still fit: a column of four macros with three 0.96 um gaps is 89.28 um high
 against the north edge, the 46.8 um scale macro rises about 9 um above the
 columns' lower ends, and the strip between it and each column is about 15.1 um
@@ -739,7 +742,11 @@ The design has full scan, and a chain holds at most 300 flops.
      - 300
 
 - Flops are swapped to scan flops after the floorplan and stitched by location
-  after a first global placement.
+  after a first global placement. At the top, each chain then takes the flops
+  of one gated clock net after each other. Links between gated branches carry
+  the branches' skew, and with plain location order nearly every link of the
+  top needed hold delay (8,432 delay cells with a 20 ps margin, against 4,647
+  now with 12 ps).
 - A partition's chains stay inside it. The top's core chains are separate from
   them, and ring flops have their own chain, on ``ring_clk``.
 - A chain that mixes clock edges takes its falling-edge flops first. A

@@ -3,9 +3,10 @@ Runs
 
 Each row is a run that decided something; its record is the file named.
 Slacks are in ps at the SS corner unless marked, hold at the corner where it
-is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` are made from the
-level's latest DEF by ``flow/lib/picture.tcl`` (``make pictures``) and
-reduced with ImageMagick.
+is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` are made from each
+level's routed DEF by ``flow/lib/picture.tcl`` and ``flow/mxu_top/picture.tcl``
+(``make pictures``), and reduced with ImageMagick (``convert -resize 600x``
+and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,26 @@ reduced with ImageMagick.
      - 0
      - 140,619 die
      - ``05_whole_signoff.rst``
+   * - 06
+     - mxu_part
+     - rebuilt from a clean checkout, byte-equal; whole sign-off, SIGNOFF PASS
+     - +74.8
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 13,381 die
+     - ``06_top_rebuild_and_signoff.rst``
+   * - 06
+     - mxu_top
+     - rebuilt from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +48.8
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 140,619 die
+     - ``06_top_rebuild_and_signoff.rst``
    * - mutants
      - both
      - function checks

@@ -166,3 +166,12 @@ expected.
 The reasons above are argued from the RTL and the specification, and no tool
 has proved them. Resets shorter than eight cycles are outside the
 specification and are not simulated.
+
+Run 06
+------
+
+The whole sign-off runs of run 06 (commit 2685a28, twelve bench runs with
+groupswitch and scan_reset) drew mutants again at both levels, the top's from
+its changed RTL. The partition caught 28 of 30 and 17 of 20, the top 29 of 30
+and 20 of 20. The survivors are those listed above (12, 15, 92, 98 and 105
+in the partition, 13 at the top), for the reasons given there.

@@ -173,9 +173,23 @@ Both runs with ``--record`` passed every check they judge: the partition in
 runs from ``scan_en`` to the ring node's output register (its 100 ps input
 budget), and its worst hold from one ring flop's scan output to the next at
 FF, 9.3 ps against the 12 ps that the flow repaired to. The recorded figures
-are committed in ``signoff.csv``. ``make signoff`` itself was then run again
-from a clean clone of the commit that holds them; its outcome is in the
-README.
+are committed in ``signoff.csv``.
+
+``make signoff`` itself was then run again, unchanged, from a clean clone of
+commit 560c465, which holds them, with the routed top's targets and the
+layouts' four-state simulation now in the recipe. It took 86 minutes:
+
+.. code-block:: text
+
+   top targets of 3_2_detail: 46 passed, 0 failed
+   top targets of final: 47 passed, 0 failed
+   RESET-X PASS (RTL, synthesized netlists, layout netlists)
+   SIGNOFF PASS mxu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   rail     mxu_part    mxu_top      sum  limit
+   VDD        0.406%     2.060%   2.466%   3.0%  pass
+   VSS        0.371%     2.083%   2.454%   3.0%  pass
+   IR SPLIT PASS
 
 Power, and so the drop, are estimates, because the SRAM views are
 typical-only.

@@ -81,7 +81,7 @@ Python 3 with pytest.
 - `make signoff` builds both levels from the checkout to GDS, runs the
   project's checks (targets of the placed and routed layouts, scan shift,
   four-state reset, flat timing), the sign-off command on each level and the
-  IR split. It takes about 80 minutes on this machine, most of it in the
+  IR split. It takes about 90 minutes on this machine, most of it in the
   top's DRC.
 - `make handoff` collects GDS, LEF, Liberty (three corners), netlist, SPEF and
   constraints of both levels in `build/handoff`.

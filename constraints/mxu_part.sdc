@@ -1,7 +1,10 @@
 # MODE
-# The flow times func with scan_en free, so that shift paths get hold repair.
-# Sign-off sets SIGNOFF_MODE for each of func and shift.
-set mode func
+# Sign-off sets SIGNOFF_MODE to func or shift, and judges only those two. The
+# flow reads the merged view (no SIGNOFF_MODE): the functional clock with
+# scan_en free, so that shift paths get hold repair as well. The partition's
+# views are written from it too, so that the top's shift mode finds the
+# scan_en arcs.
+set mode merged
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -9,12 +12,16 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CORE CLOCK
-set period [dict get {func 1250 shift 10000} $mode]
+set period [dict get {merged 1250 func 1250 shift 10000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# SHIFT
+# TEST MODES
+# scan_en is static at 0 while the chip runs, and 1 while the chains shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]    ;# functional use: scan_en held low, as the chip runs
+}
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]    ;# shift enable held high
 }
@@ -25,9 +32,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays get 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+# The SRAMs have a typical view only. Their delays and their setup and hold
+# arcs take the spread of the kit's own cells between corners (the plan,
+# section "Memories"): BUFx2 and DFFHQNx1 (LVT) are at most 1.525 times slower
+# at SS than at TT and at least 0.697 times as fast at FF, over every point
+# of their delay tables. The same factors stand at every corner, so that each
+# corner covers the whole spread. The check arcs are derated both ways, since
+# the timer applies the early factor to hold checks.
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+set_timing_derate -early 0.69 -cell_delay $sram_cells
+set_timing_derate -late 1.55 -cell_delay $sram_cells
+set_timing_derate -early 1.55 -cell_check $sram_cells
+set_timing_derate -late 1.55 -cell_check $sram_cells
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,11 +77,14 @@ set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # TEST
-# scan_en is spread from the die's west edge, so the top takes 700 ps of it.
-# In shift the chains cross the channels at 100 MHz.
-set scan_enable_budget [dict get {func 700 shift 4000} $mode]
-set scan_input_budget [dict get {func 500 shift 4000} $mode]
-set scan_output_budget [dict get {func 700 shift 4000} $mode]
+# The chains run at 100 MHz in shift, and the outside takes 4 ns of each test
+# port there, at both levels. In func scan_en is a constant (above), so its
+# budget only sets the merged view's: there it is timed like the data ports,
+# with the same 700 ps at both levels, so that the flow keeps the shift paths
+# bounded at the functional clock without letting them set the layout.
+set scan_enable_budget [dict get {merged 700 func 700 shift 4000} $mode]
+set scan_input_budget [dict get {merged 500 func 500 shift 4000} $mode]
+set scan_output_budget [dict get {merged 700 func 700 shift 4000} $mode]
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]

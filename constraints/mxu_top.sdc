@@ -1,7 +1,8 @@
 # MODE
-# The flow times func with scan_en and scan_mode free, so that shift paths get
-# hold repair. Sign-off sets SIGNOFF_MODE for each of func and shift.
-set mode func
+# Sign-off sets SIGNOFF_MODE to func or shift, and judges only those two. The
+# flow reads the merged view (no SIGNOFF_MODE): the functional clock with
+# scan_en and scan_mode free, so that shift paths get hold repair as well.
+set mode merged
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -9,7 +10,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CORE CLOCK
-set period [dict get {func 1250 shift 10000} $mode]
+set period [dict get {merged 1250 func 1250 shift 10000} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -19,7 +20,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 300 [get_clocks ring_clk]
 
-# SHIFT
+# TEST MODES
+# scan_en and scan_mode are static at 0 while the chip runs, and both 1 while
+# the chains shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]    ;# functional use: scan_en held low, as the chip runs
+  set_case_analysis 0 [get_ports scan_mode]  ;# functional use: scan_mode held low, as the chip runs
+}
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]    ;# shift enable held high
   set_case_analysis 1 [get_ports scan_mode]  ;# test mode held high
@@ -99,11 +106,14 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # TEST
-# scan_en and scan_mode are static in functional use, so the outside takes
-# only 100 ps of the period there. The chains run at 100 MHz in shift, and
-# chain 148 is the ring chain, on ring_clk.
-set test_enable_budget [dict get {func 100 shift 4000} $mode]
-set scan_budget [dict get {func 500 shift 4000} $mode]
+# The chains run at 100 MHz in shift, and the outside takes 4 ns of each test
+# port there, at both levels; chain 148 is the ring chain, on ring_clk. In func
+# scan_en and scan_mode are constants (above), so their budget only sets the
+# merged view's: 700 ps, the same as the partition gives scan_en, so that the
+# flow keeps the shift paths bounded at the functional clock without letting
+# them set the layout.
+set test_enable_budget [dict get {merged 700 func 700 shift 4000} $mode]
+set scan_budget [dict get {merged 500 func 500 shift 4000} $mode]
 set_input_delay {*}$outside -max $test_enable_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 

@@ -422,16 +422,42 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronised in its own domain by two flip-flops. The internal reset is
-asserted from the second edge of the domain's clock after the pin falls until
-the second edge after it rises, so the logic is reset at that edge and runs
-from the third. ``rst_n`` must stay low for at least eight ``clk`` cycles, and
-``ring_rst_n`` for at least four ``ring_clk`` cycles. With ``scan_mode`` and
-``scan_en`` both 1 (shift) both internal resets are inactive. With
-``scan_mode`` 1 and ``scan_en`` 0 (capture) each internal reset follows its
-synchroniser's second stage, as in functional use: a reset pin held low in
-capture resets the domain, and a pattern that loads the synchroniser's second
-stage with 0 asserts the reset for the capture edge.
+synchronised in its own domain by two flip-flops. Edges are counted from the
+first rising edge of the domain's clock after the pin falls, which is edge 1.
+The internal reset is asserted just after edge 2 and released just after the
+second edge after the pin rises, so the logic is in reset at edge 3 and every
+later edge up to and including that one, and runs from the next.
+``rst_n`` must stay low for at least eight ``clk`` cycles, and ``ring_rst_n``
+for at least four ``ring_clk`` cycles. With ``scan_mode`` and ``scan_en`` both
+1 (shift) both internal resets are inactive. With ``scan_mode`` 1 and
+``scan_en`` 0 (capture) each internal reset follows its synchroniser's second
+stage, as in functional use: a reset pin held low in capture resets the
+domain, and a pattern that loads the synchroniser's second stage with 0
+asserts the reset for the capture edge.
+
+The stream handshakes close as soon as the internal reset is asserted, so no
+port takes a transfer at an edge at which the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after ``rst_n`` falls
+     - Weight or activation beat offered
+     - Result beat on the port
+   * - 1, 2
+     - taken by the port register, then cleared by the reset with the rest of
+       its tile or row
+     - taken, and complete; the rest of its row is not sent
+   * - 3 up to the second edge after ``rst_n`` rises
+     - not taken: ``wt_ready`` and ``act_ready`` are 0
+     - none: ``res_valid`` is 0
+   * - from the third edge after the rise
+     - not taken until the port's ready rises, at least five edges after the
+       rise
+     - none until a new row's first result
+
+The source must therefore send again every tile and row that was not complete
+before edge 3, and rows that had not been sent whole are lost.
 
 .. list-table::
    :header-rows: 1
@@ -441,21 +467,21 @@ stage with 0 asserts the reset for the capture edge.
    * - ``rst_n`` alone
      - The streams, the delay line, both weight buffers (free), the result
        buffers, the status bits and CONFIG, ROWS and SCRATCH are cleared.
-       ``wt_ready``, ``act_ready`` and ``res_valid`` are 0 from the third edge
-       after ``rst_n`` falls until at least five edges after it rises, and no
-       beat is taken in that time. The ring keeps running. A ring access that
-       is open is made after the reset ends, on the reset registers, and its
-       response is sent then. An access that the core had already made before
-       the reset keeps its answer, because the acknowledge and the read data
-       are held through the reset.
+       ``wt_ready``, ``act_ready`` and ``res_valid`` are 0 from edge 3 until
+       at least five edges after ``rst_n`` rises, as in the table above. The
+       ring keeps running. A ring access that is open is made after the reset
+       ends, on the reset registers, and its response is sent then. An access
+       that the core had already made before the reset keeps its answer,
+       because the acknowledge and the read data are held through the reset.
    * - ``ring_rst_n`` alone
      - The ring stage and the transfer word are cleared, and an open access is
        dropped with no response. A write whose request had already reached the
        core has been made, and one that had not is never made. The core keeps
-       its registers and its traffic. ``ring_out_valid`` is 0 while the
-       internal reset is asserted, and a packet presented at a ring edge from
-       the second after the fall to the second after the rise is lost. A
-       packet presented at the third edge after the rise is served.
+       its registers and its traffic. ``ring_out_valid`` is 0 from edge 3
+       (of ``ring_clk``) to the second edge after the rise, and a packet
+       presented at a ring edge from the second after the fall to the second
+       after the rise is lost, since the ring has no ready. A packet presented
+       at the third edge after the rise is served.
    * - both
      - as each alone
 

@@ -4,7 +4,8 @@ module mxu_reset_sync (
   input  logic rst_n_pin,
   input  logic scan_mode,
   input  logic scan_en,
-  output logic reset
+  output logic reset,
+  output logic pin_reset               // the synchronised pin alone, without the scan override
 );
 
   logic first_stage;
@@ -20,5 +21,6 @@ module mxu_reset_sync (
   // synchroniser's second stage, loaded by the chain, drives it, so that the
   // reset's branches and the reset inputs of the flops are tested as well.
   assign reset = ~second_stage & ~(scan_mode & scan_en);
+  assign pin_reset = ~second_stage;
 
 endmodule

@@ -49,13 +49,16 @@ module mxu_top
   // RESETS
   logic reset;
   logic ring_reset;
+  logic pin_reset;
+  logic ring_pin_reset;
 
   mxu_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_pin (rst_n),
     .scan_mode (scan_mode),
     .scan_en   (scan_en),
-    .reset     (reset)
+    .reset     (reset),
+    .pin_reset (pin_reset)
   );
 
   mxu_reset_sync u_ring_reset_sync (
@@ -63,8 +66,24 @@ module mxu_top
     .rst_n_pin (ring_rst_n),
     .scan_mode (scan_mode),
     .scan_en   (scan_en),
-    .reset     (ring_reset)
+    .reset     (ring_reset),
+    .pin_reset (ring_pin_reset)
   );
+
+  // PORTS CLOSED IN RESET
+  // Each handshake closes as soon as its domain's reset is asserted, so that
+  // no transfer is made at an edge at which the logic behind the port is in
+  // reset. The gates take the synchroniser without the scan override, which
+  // keeps scan_en off the port paths.
+  logic wt_ready_open;
+  logic act_ready_open;
+  logic res_valid_open;
+  logic ring_out_valid_open;
+
+  assign wt_ready = wt_ready_open & ~pin_reset;
+  assign act_ready = act_ready_open & ~pin_reset;
+  assign res_valid = res_valid_open & ~pin_reset;
+  assign ring_out_valid = ring_out_valid_open & ~ring_pin_reset;
 
   assign scan_out[SCAN_PORTS-1:PART_SCAN_BITS] = '0;
 
@@ -94,7 +113,7 @@ module mxu_top
     .ring_in_hop    (ring_in_hop),
     .ring_in_addr   (ring_in_addr),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid_open),
     .ring_out_done  (ring_out_done),
     .ring_out_write (ring_out_write),
     .ring_out_hop   (ring_out_hop),
@@ -173,7 +192,7 @@ module mxu_top
     .tile_release   (tile_release),
     .bc_valid       (bc_valid),
     .bc_tile_end    (bc_tile_end),
-    .wt_ready       (wt_ready),
+    .wt_ready       (wt_ready_open),
     .west_valid     (west_load_valid),
     .east_valid     (east_load_valid),
     .load_scale     (load_scale),
@@ -272,7 +291,7 @@ module mxu_top
     .port_last     (port_last),
     .port_tile_end (port_tile_end),
     .take          (exit_take),
-    .act_ready     (act_ready),
+    .act_ready     (act_ready_open),
     .exit_valid    (exit_valid),
     .exit_data     (exit_data),
     .exit_last     (exit_last),
@@ -466,7 +485,7 @@ module mxu_top
     .reset      (reset),
     .scan_en    (scan_en),
     .res_ready  (res_ready),
-    .res_valid  (res_valid),
+    .res_valid  (res_valid_open),
     .res_data   (res_data),
     .res_last   (res_last),
     .head_valid (head_valid),

@@ -74,10 +74,11 @@ KIT_SETTINGS = $(PLATFORM_DIR) $(CELL_LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(M
 
 # PARTITION
 PART := $(BUILD)/mxu_part
-LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc
+LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc \
+  constraints/sram_derates.sdc
 
 $(PART)/synth.stamp: FORCE
-	$(call content_stamp,$(PART_RTL) tools/synth.tcl constraints/mxu_part.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+	$(call content_stamp,$(PART_RTL) tools/synth.tcl constraints/mxu_part.sdc constraints/sram_derates.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(PART)/synth.v: $(PART)/synth.stamp
 	$(call synthesize,mxu_part,$(PART_RTL),constraints/mxu_part.sdc,$(PART))
@@ -236,7 +237,8 @@ $(PART_VIEWS)/views.stamp: $(PART)/$(PART_VIEW_STAGE).odb FORCE
 	$(call content_stamp,$(PART)/$(PART_VIEW_STAGE).def constraints/mxu_part.sdc flow/lib/block_views.tcl,$(KIT_SETTINGS) $(PART_VIEW_STAGE) $(LAYOUT_VERSION))
 
 $(PART_VIEWS)/mxu_part.sdc: $(PART_VIEWS)/views.stamp
-	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/mxu_part.sdc > $@
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' -e '^source constraints/sram_derates.sdc' \
+	  constraints/mxu_part.sdc > $@
 
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_NAME = mxu_part_$*
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_CELL = mxu_part

@@ -32,18 +32,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only. Their delays and their setup and hold
-# arcs take the spread of the kit's own cells between corners (the plan,
-# section "Memories"): BUFx2 and DFFHQNx1 (LVT) are at most 1.525 times slower
-# at SS than at TT and at least 0.697 times as fast at FF, over every point
-# of their delay tables. The same factors stand at every corner, so that each
-# corner covers the whole spread. The check arcs are derated both ways, since
-# the timer applies the early factor to hold checks.
-set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
-set_timing_derate -early 0.69 -cell_delay $sram_cells
-set_timing_derate -late 1.55 -cell_delay $sram_cells
-set_timing_derate -early 1.55 -cell_check $sram_cells
-set_timing_derate -late 1.55 -cell_check $sram_cells
+# The SRAMs have a typical view only, so they take the kit's corner spread.
+source constraints/sram_derates.sdc
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -79,10 +69,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # TEST
 # The chains run at 100 MHz in shift, and the outside takes 4 ns of each test
 # port there, at both levels. In func scan_en is a constant (above), so its
-# budget only sets the merged view's: there it is timed like the data ports,
-# with the same 700 ps at both levels, so that the flow keeps the shift paths
-# bounded at the functional clock without letting them set the layout.
-set scan_enable_budget [dict get {merged 700 func 700 shift 4000} $mode]
+# budget only sets the merged view's. There both levels give it 100 ps, so
+# that the flow bounds the shift paths at the functional clock without
+# spending cells on a signal that is static while the clock runs at speed.
+set scan_enable_budget [dict get {merged 100 func 100 shift 4000} $mode]
 set scan_input_budget [dict get {merged 500 func 500 shift 4000} $mode]
 set scan_output_budget [dict get {merged 700 func 700 shift 4000} $mode]
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]

@@ -109,10 +109,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # The chains run at 100 MHz in shift, and the outside takes 4 ns of each test
 # port there, at both levels; chain 148 is the ring chain, on ring_clk. In func
 # scan_en and scan_mode are constants (above), so their budget only sets the
-# merged view's: 700 ps, the same as the partition gives scan_en, so that the
-# flow keeps the shift paths bounded at the functional clock without letting
-# them set the layout.
-set test_enable_budget [dict get {merged 700 func 700 shift 4000} $mode]
+# merged view's. There both levels give them 100 ps, so that the flow bounds
+# the shift paths at the functional clock without spending cells on signals
+# that are static while the clock runs at speed.
+set test_enable_budget [dict get {merged 100 func 100 shift 4000} $mode]
 set scan_budget [dict get {merged 500 func 500 shift 4000} $mode]
 set_input_delay {*}$outside -max $test_enable_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]

@@ -54,13 +54,12 @@ foreach partition $partitions {
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival, here over
 # both levels' registers. The SRAMs have a typical view only and get the
-# partition's 10% derate.
+# partition's derates.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256}]
+source constraints/sram_derates.sdc
 
 # Every driver with loads must carry parasitics, or its timing would rest on
 # a wire of no length. Outputs that drive nothing (spare adder outputs, unread

@@ -80,3 +80,9 @@ define simulate
 @{ poppy sim -f $(1) $(4) --top $(2) --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
   --cache $(3)/cache > $(3)/run.log 2>&1 && echo 0 || echo $$?; } > $(3)/status
 endef
+
+# SCAN SHIFT, poppy
+# scripts/scan_shift.py runs SHIFT_SIMULATION in its work folder, where it
+# has written sources.f and the bench scan_shift_tb.
+SHIFT_SIMULATION = poppy sim -f sources.f --top scan_shift_tb --timescale 1ns/1ps $(NETLIST_SIMULATION) \
+  --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) --cache cache

@@ -155,6 +155,18 @@ $(PART)/final_timing_%.txt: $(PART)/final.odb flow/lib/final_timing.tcl flow/lib
 
 timing-part: $(PART)/final_timing_func.txt $(PART)/final_timing_shift.txt
 
+# SRAM PATHS
+# The macros' worst paths at each corner, under their derates (the plan's
+# section "Memories"), on the router's extraction.
+$(PART)/sram_paths_%.txt: $(PART)/final.spef scripts/sram_paths.tcl constraints/mxu_part.sdc constraints/sram_derates.sdc
+	@SRAM_CORNER=$* SRAM_NETLIST=$(PART)/final.v SRAM_SPEF=$(PART)/final.spef SRAM_REPORT=$@.part \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/sram_paths.tcl > $(PART)/sram_paths_$*.log 2>&1 \
+	  || { tail -n 20 $(PART)/sram_paths_$*.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+sram-paths: $(PART)/sram_paths_slow.txt $(PART)/sram_paths_fast.txt
+
 synth-part: $(PART)/synth.v
 floorplan-part: $(PART)/2_floorplan.odb
 global-part: $(PART)/3_1_global.odb
@@ -295,4 +307,5 @@ clean-part:
 FORCE:
 
 .PHONY: all ci ci-part pictures synth-part floorplan-part global-part place-part check-part \
-  equivalence-part views-part cts-part global-route-part route-part eco-part finish-part gds-part timing-part scan-shift-part clean-part FORCE
+  equivalence-part views-part cts-part global-route-part route-part eco-part finish-part gds-part timing-part scan-shift-part \
+  sram-paths clean-part FORCE

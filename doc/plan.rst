@@ -142,16 +142,47 @@ interface*, section "Tile load".
 
 The read latency is unchanged because the read address register drives all
 four macros of the compute buffer at once, as it drove the single macro before.
-In the next cycle the macros' outputs pass the depth mux and its wire and reach
-the read register. The mux select is r[7] registered one cycle behind the
-address register, so it moves with the data it selects. Address register to read
+In the next cycle the macros' outputs pass the buffer and depth mux and its
+wire and reach the one read register of the partition. The mux select is the
+buffer bit and r[7], registered one cycle behind the address register, so it
+moves with the data it selects. Address register to read
 register stays one cycle and read address to product register four cycles
 (edges P + 1 to P + 5 in the pipeline below), and the ports see the latency of
 the 256x128 design.
 
-The kit gives the macros a typical view only. We derate their delays by 10%,
-which makes the clock-to-output 240 ps (218 ps in the view), and every figure
-in this plan that rests on the macros' timing or power is an estimate.
+The kit gives the macros a typical view only, so their corner behaviour is
+taken from the kit's own cells. Over every point of their delay tables, BUFx2
+and DFFHQNx1 (LVT) move this far from TT (``scripts/corner_ratios.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and arc
+     - SS / TT
+     - FF / TT
+   * - BUFx2, A to Y, rise
+     - 1.314 to 1.525
+     - 0.697 to 0.785
+   * - BUFx2, A to Y, fall
+     - 1.195 to 1.425
+     - 0.749 to 0.832
+   * - DFFHQNx1, CLK to QN, rise
+     - 1.376 to 1.515
+     - 0.703 to 0.763
+   * - DFFHQNx1, CLK to QN, fall
+     - 1.409 to 1.459
+     - 0.712 to 0.752
+
+The macros' delays therefore take a late derate of 1.55 and an early derate
+of 0.69, rounded outward from the widest ratios, and the same factors stand
+at every corner so that each corner covers the whole spread. The setup and
+hold arcs take 1.55 both ways. The flop's own check arcs are no guide there,
+since their values cross zero and their ratios run from -90 to 125, so the
+checks are scaled like the delays. The clock-to-output is then 338 ps late
+(218 ps in the view) and 150 ps early, and the setup and hold times 78 ps.
+These are wider than the 10% first planned by about 100 ps on the late side.
+Every figure in this plan that rests on the macros' timing or power is an
+estimate.
 
 Each macro is placed behind a wrapper (``mxu_sram_128x64``, ``mxu_sram_64x256``).
 The kit's simulation views of the macros are empty stubs, so the project writes
@@ -275,11 +306,19 @@ Clocks, resets and modes
      - 10 ns
      - 300 ps, 300 ps
 
-- The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-  ``scan_mode`` are 1 by case analysis and both clocks run at 100 MHz. In
-  functional use both are 0.
+- The modes are ``func`` and ``shift``, and sign-off judges these two. In
+  ``func``, ``scan_en`` and ``scan_mode`` are 0 by case analysis at both
+  levels, because the chip holds them there while the clock runs at speed. In
+  ``shift`` both are 1 by case analysis, both clocks run at 100 MHz and every
+  test port gets 4 ns of the period outside the block, again at both levels.
+  The partition has ``scan_en`` only.
+- The flow reads a merged view of its own: the functional clock with
+  ``scan_en`` and ``scan_mode`` free at a 100 ps budget on both levels, so that
+  hold repair also sees the shift paths. The budget only bounds those paths at
+  the functional clock, and no sign-off figure comes from this view.
 - Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF. Cells and nets
-  get 5% derates early and late, and the macros 10%.
+  get 5% derates early and late, and the macros the derates of the section
+  "Memories".
 - ``clk`` enters at the west edge and runs as a trunk in the south channel. The
   tree reaches the centre region, the four channel stages and the ``clk`` pins
   on the partitions' south edges, and it is balanced so that each partition's
@@ -457,8 +496,11 @@ Inside the partition
   east) and buffer 1's on the east edge (R0, pins to the west). In each column
   the two depth banks of a wide half are next to each other, so the depth mux of
   each half sits beside both of its macros.
-- Each buffer's read register sits beside its column, and the products and
-  column sums fill the middle.
+- One 128-bit read register serves both buffers. It takes the output of a
+  4:1 mux of both buffers and both depth banks, so its inputs come from
+  columns about 65 um or more apart, and the products and column sums fill
+  the middle. The path keeps a large margin under the macros' derates (the
+  section "Memories"), so the buffer select stays in the SRAM cycle.
 - The scale macro sits at the south centre, beside the rescale unit and the
   ``pr_`` pins.
 - A column is 16.72 um wide and 86.4 um high, and the scale macro is
@@ -679,8 +721,9 @@ The known long paths have these budgets.
      - Budget
    * - macro to read register
      - 1
-     - 240 ps of clock-to-output, the depth mux and at most about 45 um of
-       wire, about 350 ps in all (estimate)
+     - 338 ps of derated clock-to-output, the buffer and depth mux and up to
+       about 65 um of wire. Measured at +653 ps of slack at SS and +764 ps
+       at FF on the routed partition (``make sram-paths``, run 07, estimate)
    * - broadcast register to channel stage
      - 1
      - about 250 um of repeated wire (247.5 um along the channel), about 225 ps,

@@ -202,7 +202,7 @@ SHIFT_MODELS := sim/cells/ICGx1_ASAP7_75t_L.v $(sort $(wildcard rtl/macros/faker
 define scan_shift
 @echo "scan shift of $(1) in $(4)"
 @python3 scripts/scan_shift.py --top $(1) --netlist $(2) --chains $(3) --work $(4) \
-  --liberty $(CELL_LIBERTY) --models $(SHIFT_MODELS) --threads $(FLOW_THREADS) $(5) > $(4).txt 2>&1 \
+  --liberty $(CELL_LIBERTY) --models $(SHIFT_MODELS) --simulate-command '$(SHIFT_SIMULATION)' $(5) > $(4).txt 2>&1 \
   || { tail -n 20 $(4).txt; exit 1; }
 @tail -n 1 $(4).txt
 endef

@@ -2,6 +2,7 @@
 import argparse
 import random
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -58,9 +59,12 @@ def read_listing(path):
     return members
 
 
-def break_link(text, members, bit):
+def break_link(text, members, bit, open_link=False):
     """Feeds the middle flop of a chain from its predecessor's input, so that
-    the chain skips one flop: the bad input that the check must catch."""
+    the chain skips one flop, or leaves its scan input unconnected, so that
+    the chain carries unknowns: the bad inputs that the check must catch."""
+    if bit not in members:
+        raise SystemExit(f"no chain {bit} in the listing")
     chain = members[bit]
     middle = len(chain) // 2
     connections = {}
@@ -69,10 +73,13 @@ def break_link(text, members, bit):
         if not found:
             raise SystemExit(f"flop {name} is not in the netlist")
         connections[name] = found
-    source = re.search(r"\.SI\(([^)]*)\)", connections[chain[middle - 1]].group(1)).group(1)
+    source = "" if open_link else re.search(r"\.SI\(([^)]*)\)", connections[chain[middle - 1]].group(1)).group(1)
     target = connections[chain[middle]]
     body = re.sub(r"\.SI\([^)]*\)", f".SI({source})", target.group(1), count=1)
-    print(f"broken link: {chain[middle]} now takes the scan input of {chain[middle - 1]} on chain {bit}")
+    if open_link:
+        print(f"open link: the scan input of {chain[middle]} on chain {bit} is left unconnected")
+    else:
+        print(f"broken link: {chain[middle]} now takes the scan input of {chain[middle - 1]} on chain {bit}")
     return text[:target.start(1)] + body + text[target.end(1):]
 
 
@@ -96,6 +103,10 @@ def bench(top, ports, chains, cycles, seed):
     for name, direction, width in ports:
         lines.append(f"  logic [{width - 1}:0] {name};")
     lines.append(f"  {top} dut ({', '.join(f'.{name}({name})' for name, _, _ in ports)});")
+    for index, chain in enumerate(chains):
+        bits = "".join(str(randomizer.getrandbits(1)) for _ in range(cycles))
+        lines.append(f"  logic [{cycles - 1}:0] seen_{index};")
+        lines.append(f"  logic [{cycles - 1}:0] pattern_{index} = {cycles}'b{bits[::-1]};")
 
     lines.append("  initial begin")
     for name, direction, width in ports:
@@ -121,14 +132,16 @@ def bench(top, ports, chains, cycles, seed):
     for index, chain in enumerate(chains):
         lag = chain["flops"]
         lines.append(f"    begin : chain_{index}")
-        lines.append("      int first = -1;")
+        lines.append("      int first;")
+        lines.append("      first = -1;")
         lines.append(f"      for (int cycle = {lag}; cycle < {cycles}; cycle++)")
         lines.append(f"        if (first < 0 && seen_{index}[cycle] !== (pattern_{index}[cycle - {lag}] ^ 1'b{chain['parity']}))")
         lines.append("          first = cycle;")
         lines.append("      if (first < 0)")
         lines.append(f"        $display(\"CHAIN {chain['bit']} PASS {chain['flops']} flops, parity {chain['parity']}\");")
         lines.append("      else begin")
-        lines.append(f"        $display(\"CHAIN {chain['bit']} FAIL first wrong bit at cycle %0d of {cycles}\", first);")
+        lines.append(f"        $display(\"CHAIN {chain['bit']} FAIL first wrong bit at cycle %0d of {cycles}, "
+                     f"seen %b\", first, seen_{index}[first]);")
         lines.append("        failures++;")
         lines.append("      end")
         lines.append("    end")
@@ -136,11 +149,6 @@ def bench(top, ports, chains, cycles, seed):
     lines.append("    else $display(\"SCAN SHIFT FAIL %0d chains\", failures);")
     lines.append("    $finish;")
     lines.append("  end")
-
-    for index, chain in enumerate(chains):
-        bits = "".join(str(randomizer.getrandbits(1)) for _ in range(cycles))
-        lines.append(f"  logic [{cycles - 1}:0] seen_{index};")
-        lines.append(f"  logic [{cycles - 1}:0] pattern_{index} = {cycles}'b{bits[::-1]};")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -157,8 +165,10 @@ def main():
                         help="a hardened block, simulated as its ports alone")
     parser.add_argument("--work", required=True)
     parser.add_argument("--break-link", type=int, metavar="CHAIN")
+    parser.add_argument("--open-link", type=int, metavar="CHAIN")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=6)
+    parser.add_argument("--simulate-command", required=True,
+                        help="the simulator, run in the work folder on sources.f with top scan_shift_tb")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -181,10 +191,12 @@ def main():
         known |= set(re.findall(r"^module\s+(\w+)", text, re.M))
 
     text = Path(args.netlist).read_text()
-    if args.break_link is not None:
+    for bit, open_link in ((args.break_link, False), (args.open_link, True)):
+        if bit is None:
+            continue
         if not args.listing:
-            raise SystemExit("--break-link needs --listing")
-        text = break_link(text, read_listing(args.listing), args.break_link)
+            raise SystemExit("--break-link and --open-link need --listing")
+        text = break_link(text, read_listing(args.listing), bit, open_link)
     netlist = work / "netlist.v"
     netlist.write_text(text)
 
@@ -219,23 +231,27 @@ def main():
     cycles = max(chain["flops"] for chain in chains) + EXTRA_CYCLES
     (work / "scan_shift_tb.sv").write_text(bench(args.top, ports, chains, cycles, args.seed))
 
-    # BUILD AND RUN
+    # RUN
+    # Four-state runs start every flop unknown, so a chain that never
+    # fills, or carries an unknown out, fails like a wrong bit.
     sources = [cells, gates, *models, *blocks, netlist, work / "scan_shift_tb.sv"]
-    build = subprocess.run(
-        ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "-Mdir", str(work / "obj"),
-         *[str(path) for path in sources]], capture_output=True, text=True)
-    (work / "build.log").write_text(build.stdout + build.stderr)
-    if build.returncode != 0:
-        print((build.stdout + build.stderr)[-3000:])
-        raise SystemExit("the bench did not build")
-    run = subprocess.run([str(work / "obj" / "Vscan_shift_tb")], capture_output=True, text=True)
-    (work / "run.log").write_text(run.stdout + run.stderr)
-    print(run.stdout, end="")
-    results = re.findall(r"^CHAIN (\d+) (PASS|FAIL)", run.stdout, re.M)
-    if run.returncode != 0 or len(results) != len(chains) or "SCAN SHIFT PASS" not in run.stdout:
-        print(f"scan shift failed: {len(results)} of {len(chains)} chains reported")
+    (work / "sources.f").write_text("".join(f"{path.resolve()}\n" for path in sources))
+    try:
+        run = subprocess.run(shlex.split(args.simulate_command), cwd=work, capture_output=True, text=True)
+    except OSError as error:
+        raise SystemExit(f"the simulator did not start: {error}")
+    output = run.stdout + run.stderr
+    (work / "run.log").write_text(output)
+    print("".join(line + "\n" for line in output.splitlines() if re.match(r"(CHAIN|SCAN SHIFT) ", line)), end="")
+    verdicts = re.findall(r"^CHAIN (\d+) (PASS|FAIL)\b", output, re.M)
+    if not verdicts:
+        print(output[-3000:], end="")
+    passed = sorted(int(bit) for bit, verdict in verdicts if verdict == "PASS")
+    if (run.returncode != 0 or len(verdicts) != len(chains) or passed != sorted(chain["bit"] for chain in chains)
+            or not re.search(r"^SCAN SHIFT PASS$", output, re.M)):
+        print(f"scan shift failed: simulator exit {run.returncode}, {len(passed)} of {len(chains)} chains passed")
         return 1
+    print(f"scan shift passed: {len(passed)} chains")
     return 0
 
 

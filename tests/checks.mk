@@ -1,10 +1,10 @@
 # CHECKS
 # The project's test command is `make test`: the model's own checks, the
 # scale store's unit testbench, the IR split check on its bad inputs, the
-# sign-off command's function checks at both levels (mutants included), the
-# four-state reset simulation, the flow through global placement of the
-# partition with its equivalence and target checks, and the early sign-off
-# checks of both levels.
+# sign-off command's function checks at both levels (coverage and mutants
+# included), the four-state reset simulation, the flow through global
+# placement of the partition with its equivalence and target checks, and the
+# early sign-off checks of both levels.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
 
@@ -22,21 +22,20 @@ SCALE_STORE_SOURCES = rtl/mxu_clock_gate.sv rtl/mxu_sram_64x256.sv rtl/macros/fa
   sim/cells/ICGx1_ASAP7_75t_L.v $(SCALE_STORE_RTL) tests/units/scale_store_tb.sv
 
 unit-scale-store:
-	@rm -rf $(UNITS)/scale_store
-	@mkdir -p $(UNITS)/scale_store
-	@verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module scale_store_tb -Mdir $(UNITS)/scale_store/obj $(SCALE_STORE_SOURCES) \
-	  > $(UNITS)/scale_store/build.log 2>&1 || { tail -n 20 $(UNITS)/scale_store/build.log; exit 1; }
-	@$(UNITS)/scale_store/obj/Vscale_store_tb > $(UNITS)/scale_store/run.log 2>&1 \
-	  || { grep -h "^FAIL" $(UNITS)/scale_store/run.log | head -n 10; grep -h "^SCALE STORE" $(UNITS)/scale_store/run.log; exit 1; }
+	@mkdir -p $(UNITS)
+	@printf '%s\n' $(SCALE_STORE_SOURCES) > $(UNITS)/scale_store.f
+	$(call simulate,$(UNITS)/scale_store.f,scale_store_tb,$(UNITS)/scale_store,)
+	@if [ "$$(cat $(UNITS)/scale_store/status)" != 0 ] || ! grep -q "^SCALE STORE PASS" $(UNITS)/scale_store/run.log; then \
+	  grep -h "^FAIL\|^ERROR" $(UNITS)/scale_store/run.log | head -n 10 || true; tail -n 3 $(UNITS)/scale_store/run.log; \
+	  echo "the scale store's unit testbench failed"; exit 1; fi
 	@grep -h "^SCALE STORE PASS" $(UNITS)/scale_store/run.log
 
 function-part:
-	signoff run signoff/mxu_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mxu_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_part.function
 
 function-top:
-	signoff run signoff/mxu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.function
 
 # The partition is judged on the database that CI placed, the top on its

@@ -108,7 +108,7 @@ $(PART)/final.spef: $(PART)/final.odb flow/lib/parasitics.tcl $(LAYOUT_COMMON)
 $(TOP)/final.spef: $(TOP)/final.odb flow/lib/parasitics.tcl $(TOP_LAYOUT_COMMON)
 	$(call layout_stage,mxu_top,flow/lib/parasitics.tcl,$(TOP),final_spef)
 
-FLAT_INPUTS := $(TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc scripts/flat_timing.tcl
+FLAT_INPUTS := $(TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc constraints/sram_derates.sdc scripts/flat_timing.tcl
 
 $(BUILD)/flat_timing_%.txt: $(FLAT_INPUTS)
 	@echo "flat timing in $* in $@"
@@ -156,29 +156,95 @@ $(TOP_LEF): $(TOP_VIEWS)/mxu_top_slow.lib
 
 views-top: $(TOP_LEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mxu_top_$(corner).lib)
 
-# HAND-OFF
-# What chip integration takes of each level: layout, abstract, timing views,
-# netlist, parasitics and the constraints by mode (SIGNOFF_MODE selects func
-# or shift when they are read).
-HANDOFF := $(BUILD)/handoff
+# DELAY CELLS
+# Hold repair's delay cells on the routed top, by what they delay: the
+# ring's scan links, the core's scan links or functional paths.
+$(TOP)/delay_cells.txt: $(TOP)/final.odb scripts/delay_cells.py
+	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(PART_LEF) \
+	  > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
 
-handoff: gds-part views-part gds-top views-top $(PART)/final.spef $(TOP)/final.spef
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
-	@cp $(PART)/final.gds $(HANDOFF)/mxu_part/mxu_part.gds
-	@cp $(PART_LEF) $(PART_VIEWS)/mxu_part_*.lib $(HANDOFF)/mxu_part/
-	@cp $(PART)/final.v $(HANDOFF)/mxu_part/mxu_part.v
-	@cp $(PART)/final.spef $(HANDOFF)/mxu_part/mxu_part.spef
-	@cp constraints/mxu_part.sdc $(HANDOFF)/mxu_part/
-	@cp $(TOP)/final.gds $(HANDOFF)/mxu_top/mxu_top.gds
-	@cp $(TOP_LEF) $(TOP_VIEWS)/mxu_top_*.lib $(HANDOFF)/mxu_top/
-	@cp $(TOP)/final.v $(HANDOFF)/mxu_top/mxu_top.v
-	@cp $(TOP)/final.spef $(HANDOFF)/mxu_top/mxu_top.spef
-	@cp constraints/mxu_top.sdc $(HANDOFF)/mxu_top/
+delay-cells-top: $(TOP)/delay_cells.txt
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, Liberty and
+# parasitics at each corner, the netlist, and standalone constraints for each
+# mode and corner. The constraints are the project's with the mode fixed and
+# the registers' mean clock arrival of the routed level written in as a
+# number, measured in a session a corner as for the views. The parasitics are
+# those that the sign-off run extracted, so `make signoff` comes first.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(foreach level,mxu_part mxu_top,$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(level)_$(mode)_$(corner).sdc)))
+SPEF_slow := SS
+SPEF_typical := TT
+SPEF_fast := FF
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_MODE = $(call handoff_mode,$*)
+$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_LIBERTY = $(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY)
+$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_ODB = $(PART)/final.odb
+$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_SDC = constraints/mxu_part.sdc
+$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_REPORT = $@
+$(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb constraints/mxu_part.sdc constraints/sram_derates.sdc flow/lib/clock_arrival.tcl
+	$(call layout_stage,mxu_part,flow/lib/clock_arrival.tcl,$(HANDOFF_WORK),mxu_part_$*_arrival)
+
+$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_MODE = $(call handoff_mode,$*)
+$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_LIBERTY = $(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
+  $(PART_VIEWS)/mxu_part_$(call handoff_corner,$*).lib
+$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_ODB = $(TOP)/final.odb
+$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_SDC = constraints/mxu_top.sdc
+$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_REPORT = $@
+$(HANDOFF_WORK)/mxu_top_%.arrival: $(TOP)/final.odb constraints/mxu_top.sdc flow/lib/clock_arrival.tcl \
+  $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
+	$(call layout_stage,mxu_top,flow/lib/clock_arrival.tcl,$(HANDOFF_WORK),mxu_top_$*_arrival)
+
+$(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.arrival scripts/handoff_sdc.py
+	@python3 scripts/handoff_sdc.py --sdc constraints/$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)).sdc \
+	  --mode $(word 3,$(subst _, ,$*)) --corner $(word 4,$(subst _, ,$*)) --arrivals $< --output $@
+
+# handoff_level LEVEL, FOLDER, LEF, LIBERTY FOLDER
+define handoff_level
+@mkdir -p $(HANDOFF)/$(1)
+@cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+@cp $(3) $(HANDOFF)/$(1)/$(1).lef
+@$(foreach corner,$(VIEW_CORNERS),cp $(4)/$(1)_$(corner).lib $(HANDOFF)/$(1)/;) true
+@cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+@$(foreach corner,$(VIEW_CORNERS),test -s $(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(corner)).spef \
+  || { echo "no $(corner) parasitics of $(1) in $(SIGNOFF_OUT)/$(1): run make signoff first"; exit 1; }; \
+  cp $(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;) true
+@cp $(filter $(HANDOFF_WORK)/$(1)_%,$(HANDOFF_SDC)) $(HANDOFF)/$(1)/
+endef
+
+# The set is then read back in a plain timer session without the sign-off
+# installation, a session for each level, mode and corner, and each level is
+# timed from it alone. Any warning fails it but the kit Liberty's own.
+HANDOFF_READ := $(BUILD)/handoff_read
+
+handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
+	@rm -rf $(HANDOFF) $(HANDOFF_READ)
+	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
+	$(call handoff_level,mxu_top,$(TOP),$(TOP_LEF),$(TOP_VIEWS))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
+	@mkdir -p $(HANDOFF_READ)
+	@for level in mxu_part mxu_top; do for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  name=$${level}_$${mode}_$${corner}; \
+	  HANDOFF_DIR=$(HANDOFF) READ_LEVEL=$$level READ_MODE=$$mode READ_CORNER=$$corner \
+	    READ_REPORT=$(HANDOFF_READ)/$$name.txt openroad -no_splash -exit -threads $(FLOW_THREADS) \
+	    scripts/handoff_read.tcl > $(HANDOFF_READ)/$$name.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_READ)/$$name.log; exit 1; }; \
+	  if grep -E "^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]" $(HANDOFF_READ)/$$name.log | grep -v "$(PLATFORM_DIR)/"; then \
+	    echo "the hand-off set of $$level reads with warnings in $$mode at $$corner"; exit 1; fi; \
+	  test -s $(HANDOFF_READ)/$$name.txt || { echo "no timing of $$name"; exit 1; }; \
+	done; done; done
+	@cat $(HANDOFF_READ)/*.txt | tee $(HANDOFF_READ)/summary.txt
 
-.PHONY: views-top handoff
+.PHONY: views-top delay-cells-top handoff
 
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of

@@ -57,10 +57,13 @@ test: model-check unit-scale-store ir-split-bad-inputs function-part function-to
 # Every level from the checkout to GDS, the sign-off command on each, the
 # partition first because the top's levels check reads its run, and the
 # project's own scripts. It runs outside CI; its failures are the next work.
+# A release runs it with SIGNOFF_FLAGS=--release, under which nothing may be
+# open.
+SIGNOFF_FLAGS ?=
 signoff: gds-part views-part gds-top timing-part timing-top sram-paths check-part check-top check-top-routed \
-  scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-layout flat-timing
-	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES)
+  scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-layout flat-timing delay-cells-top
+	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-split
 
 .PHONY: signoff

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 BUILD := build
+SIGNOFF_OUT := $(BUILD)/signoff
 FLOW_THREADS := 6
 
 # KIT

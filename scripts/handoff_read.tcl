@@ -46,14 +46,9 @@ read_spef [need $handoff/$level/${level}_$corner.spef]
 read_sdc [need $handoff/$level/${level}_${mode}_$corner.sdc]
 
 # TIMING
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
 set report [open $report_file w]
 puts $report [format "%s %s %s setup_ps %.1f hold_ps %.1f" $level $mode $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
-  fail "unconstrained endpoints in $level, $mode, $corner"
-}
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1

@@ -5,7 +5,6 @@
 # included), the four-state reset simulation, the flow through global
 # placement of the partition with its equivalence and target checks, and the
 # early sign-off checks of both levels.
-SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 8
 
 model-check:

@@ -172,8 +172,8 @@ delay-cells-top: $(TOP)/delay_cells.txt
 # parasitics at each corner, the netlist, and standalone constraints for each
 # mode and corner. The constraints are the project's with the mode fixed and
 # the registers' mean clock arrival of the routed level written in as a
-# number, measured in a session a corner as for the views. The parasitics are
-# those that the sign-off run extracted, so `make signoff` comes first.
+# number, measured by the timer in a session a corner as for the views, on the
+# parasitics that the sign-off run extracted. `make signoff` comes first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
@@ -185,23 +185,28 @@ SPEF_fast := FF
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_MODE = $(call handoff_mode,$*)
-$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_LIBERTY = $(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY)
-$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_ODB = $(PART)/final.odb
-$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_SDC = constraints/mxu_part.sdc
-$(HANDOFF_WORK)/mxu_part_%.arrival: export ARRIVAL_REPORT = $@
-$(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb constraints/mxu_part.sdc constraints/sram_derates.sdc flow/lib/clock_arrival.tcl
-	$(call layout_stage,mxu_part,flow/lib/clock_arrival.tcl,$(HANDOFF_WORK),mxu_part_$*_arrival)
+# handoff_arrival LEVEL, NETLIST, LIBERTY; the stem is MODE_CORNER
+define handoff_arrival
+@mkdir -p $(HANDOFF_WORK)
+@ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$(call handoff_mode,$*) ARRIVAL_NETLIST=$(2) ARRIVAL_LIBERTY="$(3)" \
+  ARRIVAL_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(call handoff_corner,$*)).spef \
+  ARRIVAL_SDC=constraints/$(1).sdc ARRIVAL_REPORT=$@.part \
+  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/clock_arrival.tcl > $(HANDOFF_WORK)/$(1)_$*_arrival.log 2>&1 \
+  || { tail -n 20 $(HANDOFF_WORK)/$(1)_$*_arrival.log; rm -f $@.part; exit 1; }
+@mv $@.part $@
+endef
 
-$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_MODE = $(call handoff_mode,$*)
-$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_LIBERTY = $(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
-  $(PART_VIEWS)/mxu_part_$(call handoff_corner,$*).lib
-$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_ODB = $(TOP)/final.odb
-$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_SDC = constraints/mxu_top.sdc
-$(HANDOFF_WORK)/mxu_top_%.arrival: export ARRIVAL_REPORT = $@
-$(HANDOFF_WORK)/mxu_top_%.arrival: $(TOP)/final.odb constraints/mxu_top.sdc flow/lib/clock_arrival.tcl \
-  $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
-	$(call layout_stage,mxu_top,flow/lib/clock_arrival.tcl,$(HANDOFF_WORK),mxu_top_$*_arrival)
+$(SIGNOFF_OUT)/%/report.json:
+	@echo "no sign-off run of $* in $(SIGNOFF_OUT): run make signoff first"; exit 1
+
+$(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb constraints/mxu_part.sdc constraints/sram_derates.sdc \
+  scripts/clock_arrival.tcl $(SIGNOFF_OUT)/mxu_part/report.json
+	$(call handoff_arrival,mxu_part,$(PART)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY))
+
+$(HANDOFF_WORK)/mxu_top_%.arrival: $(TOP)/final.odb constraints/mxu_top.sdc scripts/clock_arrival.tcl \
+  $(SIGNOFF_OUT)/mxu_top/report.json $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
+	$(call handoff_arrival,mxu_top,$(TOP)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
+	  $(PART_VIEWS)/mxu_part_$(call handoff_corner,$*).lib)
 
 $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.arrival scripts/handoff_sdc.py
 	@python3 scripts/handoff_sdc.py --sdc constraints/$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)).sdc \

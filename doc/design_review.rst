@@ -252,3 +252,92 @@ Each was run on the design as it stood.
        mid-traffic, must act as in functional use. It fails on the previous
        RTL. Test patterns with the reset active belong to the test program,
        which this block does not build.
+
+Review of the signed-off block
+------------------------------
+
+The signed-off block was then read as a block is read before its hand-off is
+accepted (README, plan, interface note, constraints, flow, run records and
+layout pictures). Seven findings came out of it, and each was fixed or answered
+and then covered by run 07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's worst func setup path started at ``scan_en`` with a 100 ps
+       budget, while the partition gave the same signal 700 ps, so the two
+       levels disagreed on one signal and the top's reported worst path was a
+       test signal.
+     - medium
+     - ``scan_en`` and ``scan_mode`` are 0 by case analysis in func at both
+       levels, as the chip holds them, and 1 in shift, where every test port
+       gets 4 ns. The flow keeps a merged view with both free at 100 ps on
+       both levels for hold repair, and no sign-off figure comes from it.
+     - Sign-off's timing of both modes at both levels in run 07. The top's
+       worst func setup path is now the ring-to-core crossing bound
+       (+54.8 ps at SS), and the worst on ``clk`` alone +59.8 ps.
+   * - C2
+     - The macros' 10% derate understated the SS clock-to-output by about
+       60 ps against the kit's own corner spread, and their setup and hold
+       arcs had no derate.
+     - medium
+     - Late 1.55 and early 0.69 on the macros' delays and 1.55 on their check
+       arcs, from the BUFx2 and DFFHQNx1 (LVT) ratios of SS and FF to TT
+       (``scripts/corner_ratios.py``), in the plan's Memories section. The
+       plan now describes the one read register behind the buffer and depth
+       mux, as built.
+     - ``make sram-paths`` in run 07: macro to read register +653.4 ps at SS
+       and +764.1 ps at FF, into the macros +99.3 ps and +21.0 ps of hold
+       (estimates). The partition's sign-off slack check at every corner.
+   * - C3
+     - The top's 892 excepted endpoints and 10 exceptions could not be
+       accounted for from the plan.
+     - low
+     - The plan's Timing section names each exception by class with the
+       endpoints it covers and their count.
+     - The exceptions and record checks of sign-off in run 07 (12 exceptions,
+       432 excepted endpoints, and the 892 of run 06 explained).
+   * - C4
+     - The top's hold repair used the HB delay cells, which the platform's
+       general dont-use list bars, and 4,647 delay cells were a quarter of
+       the top's cells.
+     - low
+     - Answered in the plan's Scan section: the list bars small cells to ease
+       congestion, and the routed top shows none (no global-route overflow,
+       0 DRC, slew and pin limits met). ``make delay-cells-top`` counts the
+       delay cells by cause.
+     - Run 07: 4,869 delay cells, 1,751 on the ring's scan links, 931 on the
+       core's, 2,097 functional and 90 on more than one; DRC 0 and the
+       electrical check met.
+   * - C5
+     - ``wt_ready``, ``act_ready`` and ``res_valid`` were still 1 at the third
+       edge after ``rst_n`` fell, the first at which the logic behind them is
+       in reset (``ring_out_valid`` likewise), so a beat could be taken there
+       and lost, and the testbench started its check one edge late.
+     - medium
+     - Fixed in the RTL. The four pins fall as soon as their domain's reset
+       is asserted. The interface note states the outcome of a beat offered
+       at each edge from the fall to the ports closing.
+     - ``mxu_tb`` runs core_reset, ring_reset and scan_reset, which offer
+       beats at every edge of the reset and check that none is taken at an
+       edge in reset. They fail on the previous RTL.
+   * - C6
+     - CI ran the function checks without coverage after RTL freeze.
+     - medium
+     - ``make test`` runs coverage at both levels.
+     - ``make test`` in CI, at both levels (lines and branches 100%).
+   * - C7
+     - The scan shift simulation and the scale store's unit testbench ran in
+       an open simulator, though the team's simulator had not failed at them.
+     - low
+     - Both run in the team's simulator through the tool layer, which records
+       their times and the bad inputs they fail on.
+     - ``make unit-scale-store`` (CI) and the scan shift of both levels in
+       ``make signoff`` (run 07).

@@ -753,6 +753,47 @@ The known long paths have these budgets.
 A flat timing run across both levels, with each level's parasitics, checks the
 paths between them.
 
+The partition's constraints hold no exception but the case analysis of its
+mode. The top's hold eight path exceptions and the case analysis of each mode,
+and each path exception covers the same endpoints in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Exceptions
+     - Endpoints covered
+   * - crossing bound, ``clk`` to ``ring_clk``
+     - ``set_max_delay`` 1,250 ps, ``-ignore_clock_latency``
+     - 33: the ring stage's 32 data bits, which take the read data, and the
+       first stage of the acknowledge synchroniser
+   * - crossing bound, ``ring_clk`` to ``clk``
+     - ``set_max_delay`` 1,250 ps, ``-ignore_clock_latency``
+     - 73: the registers' read data (32), SCRATCH (32), CONFIG (4) and the
+       sticky status bits (4), which take the transfer word, and the first
+       stage of the request synchroniser
+   * - hold on the asynchronous crossings
+     - ``set_false_path -hold``, one each way
+     - the same 33 and 73
+   * - reset pins
+     - ``set_max_delay`` 1,250 ps and ``set_false_path -hold`` on each of
+       ``rst_n`` and ``ring_rst_n``
+     - 1 each: the first stage of the pin's synchroniser
+   * - mode
+     - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``, 0 in func and
+       1 in shift
+     - no path exception
+
+Sign-off counts 12 exceptions at the top, the eight path exceptions and the
+four case analyses, and 432 excepted endpoints: the eight path exceptions
+cover 33 + 73 + 33 + 73 + 4 = 216 endpoints in each of the two modes (run 07).
+Run 06 counted 10 and 892. Its func mode had no case analysis, so the free
+``scan_en``, an input timed on ``clk``, reached 230 more ring-domain
+endpoints (the ring flops' scan enables among them) through the crossing bound
+and its hold exception, 676 endpoints in func and 216 in shift. A timing run of
+the routed top of run 07 with ``scan_en`` free counts those 263 endpoints from
+``clk`` to ``ring_clk`` again.
+
 Vt mix
 ~~~~~~
 
@@ -789,7 +830,8 @@ The design has full scan, and a chain holds at most 300 flops.
   of one gated clock net after each other. Links between gated branches carry
   the branches' skew, and with plain location order nearly every link of the
   top needed hold delay (8,432 delay cells with a 20 ps margin, against 4,647
-  now with 12 ps).
+  with 12 ps in run 06, as counted in that run; by the rule of the table
+  below, run 07 holds 4,869).
 - A partition's chains stay inside it. The top's core chains are separate from
   them, and ring flops have their own chain, on ``ring_clk``.
 - A chain that mixes clock edges takes its falling-edge flops first. A
@@ -805,6 +847,44 @@ the 300 ps hold uncertainty, about nine delay cells a flop. The ring node has
 register and the stage between them runs on the falling edge. That is up to
 some 1,600 delay cells, counted in the top's size.
 
+Hold repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67),
+which the platform's general dont-use list bars with every ``*xp*`` cell. The
+platform bars these small cells to ease congestion. At the top the measure of
+that is routability and the electrical limits, and run 07 shows both with the
+delay cells in place: detailed routing and the sign-off DRC end with no
+violation, global routing leaves overflow only at the channel stages (833
+tracks on 790 gcell edges, up to ten tracks at the north-west stage), which
+detailed routing clears, and the sign-off electrical check meets every slew,
+capacitance and fanout limit. ``make delay-cells-top`` counts the delay cells
+by what they delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (run 07)
+     - Delay cells
+     - Area (um2)
+   * - ring scan links
+     - 1,751
+     - 169.9
+   * - core scan links
+     - 931
+     - 64.3
+   * - functional paths
+     - 2,097
+     - 179.8
+   * - more than one of these
+     - 90
+     - 7.7
+   * - all
+     - 4,869
+     - 421.7
+
+A delay cell is every HB cell and every buffer that hold repair inserted
+(named ``hold``). The functional ones delay mostly the D inputs of the top's
+own flops, most of them on ``clk``. Where they come from, path by path, has not
+been analysed.
+
 Sizing
 ------
 
@@ -813,30 +893,38 @@ are accepted. Throughput scales with it, from 64 results a row at 8 to 48 at 6.
 
 We estimated 26,000 cells for each partition and 15,000 at the top as placed,
 about 223,000 in all. The sign-off ceilings are twice the estimates, 52,000
-cells for the partition and 30,000 for the top. The measured counts are lower:
+cells for the partition and 30,000 for the top.
+
+The first synthesis corrected that plan. The lookup-table products need far
+fewer cells than 32 multipliers, so the partition synthesizes to about 12,200
+cells and, with scan, repair, its tree and about 3,000 to 4,000 hold buffers,
+we plan it at about 18,000 routed. The top synthesizes to about 10,000 cells,
+and its hold repair adds about 5,000 delay cells, most on the scan links, so
+we plan it at about 20,000 routed. The block is then about 164,000 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - First synthesis
-     - Placed
-     - Routed
+     - Synthesis, run 07
+     - Routed, run 07
    * - partition
      - 12,759
-     - 13,580
-     - 16,712 (about 3,100 hold buffers)
+     - 12,226
+     - 17,914
    * - top
      - 9,706
-     - 13,924
-     - see the run records
+     - 10,222
+     - 20,272 (4,869 delay cells)
+   * - block
+     -
+     -
+     - 163,584
 
-The lookup-table products need far fewer cells than 32 multipliers, which
-accounts for most of the difference. At 8 columns, the most that the plan
-accepts, the partition is still the nearest it can come to 26,000 cells, so
-``COLUMNS`` stays at 8 and the block gives 64 results a row. No logic was added
-to reach a size. With eight partitions the whole block is about 149,000 cells
-as routed at the partition and placed at the top.
+At 8 columns, the most that the plan accepts, the partition is still the
+nearest it can come to 26,000 cells, so ``COLUMNS`` stays at 8 and the block
+gives 64 results a row. No logic was added to reach a size.
 
 Checks the project writes
 -------------------------

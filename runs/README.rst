@@ -111,6 +111,27 @@ and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
      - 0
      - 140,619 die
      - ``06_top_rebuild_and_signoff.rst``
+   * - 07
+     - mxu_part
+     - rebuilt from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +67.9
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 13,381 die
+     - ``07_signoff_review_closure.rst``
+   * - 07
+     - mxu_top
+     - rebuilt from a clean checkout; whole sign-off, SIGNOFF PASS; hand-off
+       set read back
+     - +54.8
+     - 0
+     - +9.8 (FF)
+     - 833 tracks at global route, 0 after detailed routing
+     - 0
+     - 140,619 die
+     - ``07_signoff_review_closure.rst``
    * - mutants
      - both
      - function checks

@@ -175,3 +175,13 @@ groupswitch and scan_reset) drew mutants again at both levels, the top's from
 its changed RTL. The partition caught 28 of 30 and 17 of 20, the top 29 of 30
 and 20 of 20. The survivors are those listed above (12, 15, 92, 98 and 105
 in the partition, 13 at the top), for the reasons given there.
+
+Run 07
+------
+
+The whole sign-off runs of run 07 drew the mutants again, the top's from its
+RTL with the ports closed in reset and with the testbench's new checks at
+both resets. The partition caught 28 of 30 and 17 of 20, with the same five
+survivors (12, 15, 92, 98 and 105). The top caught 30 of 30 and 20 of 20.
+Its RTL changed, so its mutants are not the same draw as before, and whether
+the old mutant 13 would now be caught was not run on its own.

@@ -44,7 +44,8 @@ step is listed in *Tools*, section "Steps".
      - The routed netlist, with the scan chains stitched.
    * - SPEF
      - One file for each extraction corner (slow, typical, fast), as written by
-       the sign-off run.
+       the sign-off run. The kit has one set of extraction rules, so the three
+       files hold the same parasitics.
    * - SDC
      - One standalone file for each mode (func, shift) and corner. Each is the
        project's constraints with the mode fixed, the sourced files inlined

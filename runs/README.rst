@@ -132,6 +132,17 @@ and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
      - 0
      - 140,619 die
      - ``07_signoff_review_closure.rst``
+   * - 08
+     - both
+     - release 1.0 from a clean checkout with the release bars, SIGNOFF PASS;
+       hand-off set built and read back
+     - +67.9, +54.8
+     - 0
+     - +11.3, +9.8 (FF)
+     - as run 07
+     - 0
+     - as run 07
+     - ``08_release.rst``
    * - mutants
      - both
      - function checks

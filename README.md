@@ -26,10 +26,13 @@ placed and routed layouts, scan shift, four-state reset, flat timing, IR
 split) and gave SIGNOFF PASS for the partition (28 checks) and the top
 (29 checks, DRC, LVS and the levels check among them) in 58 minutes (run 07).
 `signoff/pending` is empty. The hand-off set of both levels builds with
-`make handoff` and reads back in a plain timer session. A release run, in
-which `make signoff` runs from a clean checkout with the sign-off command's
-release bars and `make handoff` follows, confirms the release; its record
-names the commit.
+`make handoff` and reads back in a plain timer session. The release run,
+`make signoff SIGNOFF_FLAGS=--release` and then `make handoff` from a clean
+clone of the release commit 1ce5f47 (tag `v1.0`), gave SIGNOFF PASS at both
+levels under the release bars (29 and 30 checks), every figure equal to run
+07's, and the hand-off set in 64.5 minutes
+([runs/08_release.rst](runs/08_release.rst)). Later commits change only the
+documents, the run records and CI's package installation.
 
 Release 1.0 holds the RTL and its testbench, the constraints of both modes,
 the flow to GDS, the sign-off configurations, the hand-off set of both levels

@@ -179,6 +179,18 @@ eco-part: $(PART)/5_3_eco.odb
 finish-part: $(PART)/final.odb
 gds-part: $(PART)/final.gds
 
+# DELAY CELLS
+# Hold repair's delay cells on the routed partition, by what they delay:
+# the SRAMs' inputs, inputs from one interface's ports, the scan links,
+# other functional paths, or more than one of these.
+$(PART)/delay_cells.txt: $(PART)/final.odb scripts/delay_cells.py
+	@python3 scripts/delay_cells.py --netlist $(PART)/final.v --top mxu_part --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+delay-cells-part: $(PART)/delay_cells.txt
+
 # FLOORPLAN AND SCAN TARGETS
 # Cells are held out of the macros' halos only once they are legalised.
 TARGET_OPTIONS_3_2_detail := --legal
@@ -309,4 +321,4 @@ FORCE:
 
 .PHONY: all ci ci-part pictures synth-part floorplan-part global-part place-part check-part \
   equivalence-part views-part cts-part global-route-part route-part eco-part finish-part gds-part timing-part scan-shift-part \
-  sram-paths clean-part FORCE
+  sram-paths delay-cells-part clean-part FORCE

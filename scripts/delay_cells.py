@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Count a routed level's hold delay cells by what they delay: the ring's
-scan links, the core's scan links or functional paths."""
+"""Count a routed level's hold delay cells by what they delay: the SRAMs'
+inputs, the inputs from one interface's ports, the ring's or the core's scan
+links, other functional paths, or more than one of these. With the power
+report of sign-off, each class's power and its share of the level's logic
+power are given too, as estimates."""
 import argparse
 import re
 from pathlib import Path
 
 RING_CLOCK = "ring_clk"
 CORE_CLOCK = "clk"
-CLASSES = ["ring scan link", "core scan link", "functional", "mixed"]
 MIXED_SHOWN = 5
+FUNCTIONAL = "functional"
+MORE = "more than one"
+SRAM_INPUT = "SRAM input"
 
 # A delay cell is any HB cell, wherever it came from, and any buffer named
 # hold<N>, the name hold repair gives the buffers it inserts.
@@ -19,6 +24,10 @@ BUFFER_MASTER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_MASTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE_MASTER = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 SCAN_FLOP_MASTER = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
+# Cells whose outputs start a path: flops, latches, clock gates, ties and
+# blocks. The fan-in of a delay cell is traced back through every other cell.
+START_MASTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|TIE)\w*_ASAP7_75t_\w+$")
+SRAM_MASTER = re.compile(r"^fakeram")
 BLOCK_SCAN_IN = "scan_in"
 SCAN_OUT_PORT = "scan_out"
 
@@ -46,11 +55,19 @@ def read_lefs(paths):
         if not Path(path).is_file():
             raise SystemExit(f"no LEF file {path}")
         macro = pin = None
+        definitions = False
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            # Property definitions name the kind of object, MACRO too.
+            if words[0] == "PROPERTYDEFINITIONS":
+                definitions = True
+            elif words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                definitions = False
+            elif definitions:
+                continue
+            elif words[0] == "MACRO":
                 macro = {"size": None, "class": None, "pins": {}, "file": path}
                 if words[1] in macros:
                     raise SystemExit(f"{path}:{number}: macro {words[1]} is also in {macros[words[1]]['file']}")
@@ -407,10 +424,13 @@ class Design:
         raise NetlistError(f"the buffers before net {net} loop")
 
     def sink_class(self, end):
+        """What a load of a delay cell is: a scan link of one clock, an SRAM
+        input, or a functional end point (a register, a block's input or an
+        output port)."""
         kind, name, pin = end
         if kind == "port":
             if re.sub(r"\[\d+\]$", "", name) != SCAN_OUT_PORT:
-                return "functional"
+                return FUNCTIONAL
             # The ring's chain also ends at a scan_out port, so a port counts
             # by the clock of the flop that drives it.
             if self.launching_clock(self.find(name)) == RING_CLOCK:
@@ -424,9 +444,55 @@ class Design:
             if clock == CORE_CLOCK:
                 return "core scan link"
             raise NetlistError(f"scan flop {name} is clocked from port {clock}, neither {RING_CLOCK} nor {CORE_CLOCK}")
-        if self.macros[master]["class"] == "BLOCK" and re.sub(r"\[\d+\]$", "", pin) == BLOCK_SCAN_IN:
-            return "core scan link"
-        return "functional"
+        if self.macros[master]["class"] == "BLOCK":
+            if SRAM_MASTER.match(master):
+                return SRAM_INPUT
+            if re.sub(r"\[\d+\]$", "", pin) == BLOCK_SCAN_IN:
+                return "core scan link"
+        return FUNCTIONAL
+
+    def end_kind(self, end):
+        """The kind of a functional end point, for the table of start and
+        end points."""
+        kind, name, pin = end
+        if kind == "port":
+            return f"output port {interface(name)}"
+        master = self.instances[name]["master"]
+        if self.macros[master]["class"] == "BLOCK":
+            return "SRAM" if SRAM_MASTER.match(master) else "partition input"
+        return "register"
+
+    def start_kinds(self, net, memo):
+        """The start points of a net's fan-in, by kind: an input port's
+        interface, a register, an SRAM, a partition's output or a tie."""
+        net = self.find(net)
+        if net in memo:
+            if memo[net] is None:
+                raise NetlistError(f"the logic before net {net} loops")
+            return memo[net]
+        memo[net] = None
+        end = self.drivers.get(net)
+        if end is None:
+            raise NetlistError(f"net {net} has no driver")
+        kind, name, _ = end
+        if kind == "port":
+            found = {f"input port {interface(name)}"}
+        elif kind == "constant":
+            found = {"tie"}
+        else:
+            master = self.instances[name]["master"]
+            if self.macros[master]["class"] == "BLOCK":
+                found = {"SRAM" if SRAM_MASTER.match(master) else "partition output"}
+            elif START_MASTER.match(master):
+                found = {"tie"} if master.startswith("TIE") else {"register"}
+            else:
+                found = set()
+                for pin, bit in self.instances[name]["pins"].items():
+                    lef_pin = self.macros[master]["pins"][re.sub(r"\[\d+\]$", "", pin)]
+                    if lef_pin["direction"] == "INPUT":
+                        found |= self.start_kinds(bit, memo)
+        memo[net] = frozenset(found)
+        return memo[net]
 
     def sinks(self, start):
         """The loads that a cell's output reaches through buffers, delay
@@ -454,6 +520,13 @@ class Design:
         return found
 
 
+def interface(port):
+    """A port's interface is the prefix of its name up to the first
+    underscore: wl, bc, pr, scan, rst at the partition; wt, act, res, ring,
+    scan, rst at the top."""
+    return re.sub(r"\[\d+\]$", "", port).split("_")[0]
+
+
 def describe(end):
     kind, name, pin = end
     if kind == "port":
@@ -478,17 +551,57 @@ def read_design(path, top, macros):
         raise SystemExit(str(error))
 
 
+def read_power(path):
+    """Each instance's total power in watts from sign-off's power report, a
+    table with the columns instance, cell and total_w."""
+    if not Path(path).is_file():
+        raise SystemExit(f"no power report {path}")
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "instance" not in header or "cell" not in header or "total_w" not in header:
+        raise SystemExit(f"{path}: no columns instance, cell and total_w in {header}")
+    power = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise SystemExit(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        try:
+            power[row["instance"]] = (row["cell"], float(row["total_w"]))
+        except ValueError:
+            raise SystemExit(f"{path}:{number}: total_w {row['total_w']!r} is not a number")
+    return power
+
+
+def classify(design, name, memo):
+    """A delay cell's class, and the kinds of its path's start and end
+    points."""
+    sinks = [end for end, _ in design.sinks(name)]
+    classes = {design.sink_class(end) for end in sinks}
+    starts = design.start_kinds(design.instances[name]["pins"][design.pin_of(name, "INPUT")], memo)
+    ends = frozenset(design.end_kind(end) for end in sinks if design.sink_class(end) in (FUNCTIONAL, SRAM_INPUT))
+    if len(classes) > 1:
+        return MORE, sorted(classes), starts, ends
+    cause = classes.pop()
+    ports = sorted(kind.split()[-1] for kind in starts if kind.startswith("input port "))
+    if cause == FUNCTIONAL and ports:
+        cause = f"port input {'+'.join(ports)}"
+    return cause, [cause], starts, ends
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the routed gate-level netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="the cells' LEF and the blocks' abstracts")
     parser.add_argument("--top", default="mxu_top")
+    parser.add_argument("--power", help="sign-off's power report of each instance (power/instances.tsv)")
     parser.add_argument("--trace", action="append", default=[], metavar="INSTANCE",
                         help="print the chains from a delay cell to its loads")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
     design = read_design(args.netlist, args.top, macros)
+    power = read_power(args.power) if args.power else None
 
     # DELAY CELLS
     delay_cells = []
@@ -504,38 +617,75 @@ def main():
         raise SystemExit(f"no delay cells in {args.netlist}")
 
     # CLASSES
-    counts = dict.fromkeys(CLASSES, 0)
-    areas = dict.fromkeys(CLASSES, 0.0)
+    counts, areas, watts, paths = {}, {}, {}, {}
     mixed = []
+    memo = {}
     try:
         for name in delay_cells:
-            classes = sorted({design.sink_class(end) for end, _ in design.sinks(name)})
-            cause = classes[0] if len(classes) == 1 else "mixed"
-            if cause == "mixed":
-                mixed.append((name, classes))
-            width, height = macros[design.instances[name]["master"]]["size"]
-            counts[cause] += 1
-            areas[cause] += width * height
+            cause, reached, starts, ends = classify(design, name, memo)
+            if cause == MORE:
+                mixed.append((name, reached))
+            master = design.instances[name]["master"]
+            width, height = macros[master]["size"]
+            counts[cause] = counts.get(cause, 0) + 1
+            areas[cause] = areas.get(cause, 0.0) + width * height
+            if power is not None:
+                if name not in power:
+                    raise SystemExit(f"delay cell {name} is not in the power report {args.power}")
+                if power[name][0] != master:
+                    raise SystemExit(f"delay cell {name} is a {master}, but a {power[name][0]} in the power report")
+                watts[cause] = watts.get(cause, 0.0) + power[name][1]
+            if not cause.endswith("scan link"):
+                key = (" + ".join(sorted(starts)), " + ".join(sorted(ends)) or "scan links only")
+                paths[key] = paths.get(key, 0) + 1
     except NetlistError as error:
         raise SystemExit(str(error))
 
     # TABLE
+    order = sorted(counts, key=lambda cause: (cause in (FUNCTIONAL, MORE), cause == MORE, cause))
     delay_masters = sum(1 for name in delay_cells if DELAY_MASTER.match(design.instances[name]["master"]))
     print(f"delay cells of {args.top} in {args.netlist}")
     print(f"{len(delay_cells)} delay cells: {delay_masters} HB cells, "
           f"{len(delay_cells) - delay_masters} other buffers named hold<N> by hold repair")
+    logic = None
+    if power is not None:
+        names = set(design.instances)
+        missing = [name for name in names if name not in power]
+        if missing:
+            raise SystemExit(f"{len(missing)} instances are not in the power report, such as {missing[0]}")
+        logic = sum(watts_ for cell, watts_ in power.values()
+                    if cell in macros and macros[cell]["class"] != "BLOCK")
+        if logic <= 0:
+            raise SystemExit(f"the power report {args.power} gives no logic power")
+        print(f"logic power {logic * 1e3:.3f} mW (cells other than blocks, power report {args.power}; an estimate)")
     print()
-    print(f"{'cause':<16} {'cells':>7} {'area_um2':>10}")
-    for cause in CLASSES:
-        print(f"{cause:<16} {counts[cause]:>7} {areas[cause]:>10.3f}")
+    columns = f"{'cause':<24} {'cells':>7} {'area_um2':>10}"
+    if power is not None:
+        columns += f" {'power_uW':>10} {'logic_%':>8}"
+    print(columns)
+    for cause in order:
+        row = f"{cause:<24} {counts[cause]:>7} {areas[cause]:>10.3f}"
+        if power is not None:
+            row += f" {watts[cause] * 1e6:>10.1f} {100 * watts[cause] / logic:>8.2f}"
+        print(row)
     total = sum(counts.values())
-    print(f"{'total':<16} {total:>7} {sum(areas.values()):>10.3f}")
+    row = f"{'total':<24} {total:>7} {sum(areas.values()):>10.3f}"
+    if power is not None:
+        row += f" {sum(watts.values()) * 1e6:>10.1f} {100 * sum(watts.values()) / logic:>8.2f}"
+    print(row)
     for name, classes in mixed[:MIXED_SHOWN]:
-        print(f"mixed: {name} ({design.instances[name]['master']}) reaches {', '.join(classes)}")
+        print(f"more than one: {name} ({design.instances[name]['master']}) reaches {', '.join(classes)}")
     if len(mixed) > MIXED_SHOWN:
-        print(f"mixed: {len(mixed) - MIXED_SHOWN} more")
+        print(f"more than one: {len(mixed) - MIXED_SHOWN} more")
     if total != len(delay_cells):
         raise SystemExit(f"the classes hold {total} cells of {len(delay_cells)} delay cells found")
+
+    # START AND END POINTS
+    print()
+    print("delay cells off the scan links, by the kinds of their paths' start and end points")
+    print(f"{'cells':>7}  start -> end")
+    for (starts, ends), count in sorted(paths.items(), key=lambda item: -item[1]):
+        print(f"{count:>7}  {starts} -> {ends}")
 
     # TRACES
     for name in args.trace:
@@ -550,7 +700,7 @@ def main():
                 clock = ""
                 if end[0] == "pin" and SCAN_FLOP_MASTER.match(design.instances[end[1]]["master"]):
                     clock = f", clocked from {design.clock(end[1])}"
-                elif end[0] == "port" and cause != "functional":
+                elif end[0] == "port" and cause != FUNCTIONAL:
                     clock = f", launched from {design.launching_clock(design.find(end[1])) or 'no scan flop'}"
                 print(f"  {steps} -> {describe(end)}: {cause}{clock}")
         except NetlistError as error:

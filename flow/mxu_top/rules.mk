@@ -157,15 +157,35 @@ $(TOP_LEF): $(TOP_VIEWS)/mxu_top_slow.lib
 views-top: $(TOP_LEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mxu_top_$(corner).lib)
 
 # DELAY CELLS
-# Hold repair's delay cells on the routed top, by what they delay: the
-# ring's scan links, the core's scan links or functional paths.
+# Hold repair's delay cells on the routed top, by what they delay: inputs
+# from one interface's ports, the ring's or the core's scan links, other
+# functional paths, or more than one of these.
 $(TOP)/delay_cells.txt: $(TOP)/final.odb scripts/delay_cells.py
-	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(PART_LEF) \
+	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
 	  > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
 
 delay-cells-top: $(TOP)/delay_cells.txt
+
+# After the sign-off run, each level's classes with their power from
+# sign-off's power report, as a share of the level's logic power (an
+# estimate), and the block's total of eight partitions and the top.
+HOLD_CELLS := $(BUILD)/checks/hold_cells
+
+hold-cells:
+	@mkdir -p $(HOLD_CELLS)
+	@python3 scripts/delay_cells.py --netlist $(PART)/final.v --top mxu_part --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --power $(SIGNOFF_OUT)/mxu_part/power/instances.tsv > $(HOLD_CELLS)/mxu_part.txt \
+	  || { cat $(HOLD_CELLS)/mxu_part.txt; exit 1; }
+	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
+	  --power $(SIGNOFF_OUT)/mxu_top/power/instances.tsv > $(HOLD_CELLS)/mxu_top.txt \
+	  || { cat $(HOLD_CELLS)/mxu_top.txt; exit 1; }
+	@cat $(HOLD_CELLS)/mxu_part.txt $(HOLD_CELLS)/mxu_top.txt
+	@part=$$(awk '$$1 == "total" {print $$2}' $(HOLD_CELLS)/mxu_part.txt); \
+	  top=$$(awk '$$1 == "total" {print $$2}' $(HOLD_CELLS)/mxu_top.txt); \
+	  test -n "$$part" && test -n "$$top" || { echo "no total in the delay cell tables"; exit 1; }; \
+	  echo "block: 8 x $$part + $$top = $$((8 * part + top)) delay cells" | tee $(HOLD_CELLS)/block.txt
 
 # HAND-OFF
 # What chip integration takes of each level: layout, abstract, Liberty and
@@ -249,7 +269,7 @@ handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
 	done; done; done
 	@cat $(HANDOFF_READ)/*.txt | tee $(HANDOFF_READ)/summary.txt
 
-.PHONY: views-top delay-cells-top handoff
+.PHONY: views-top delay-cells-top hold-cells part-input-arrivals handoff
 
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of

@@ -48,23 +48,33 @@ set outside [at_mean_arrival clk]
 set input_budget 500
 set output_budget 700
 
+# An input changes at the earliest after a top register's clock-to-output
+# and its channel stage's wire. Flat timing of release 1.0 measured 17.7 ps
+# after the partition registers' mean arrival at the fast corner, at the
+# earliest pin (scripts/part_input_arrivals.tcl). The top's hold repair
+# keeps its 12 ps margin at the partitions' pins above this budget, so the
+# budget is 5 ps, and flat hold across both levels checks it. The test
+# ports keep 0, because the top's chains reach them from registers clocked
+# before the partition's.
+set input_min 5
+
 # WEIGHT-ROW LOAD
 set_input_delay {*}$outside -max $input_budget [get_ports wl_*]
-set_input_delay {*}$outside -min 0 [get_ports wl_*]
+set_input_delay {*}$outside -min $input_min [get_ports wl_*]
 
 # BROADCAST
 set_input_delay {*}$outside -max $input_budget [get_ports bc_*]
-set_input_delay {*}$outside -min 0 [get_ports bc_*]
+set_input_delay {*}$outside -min $input_min [get_ports bc_*]
 
 # PARTITION RESULTS
 set_input_delay {*}$outside -max $input_budget [get_ports {pr_rd pr_pair* pr_release}]
-set_input_delay {*}$outside -min 0 [get_ports {pr_rd pr_pair* pr_release}]
+set_input_delay {*}$outside -min $input_min [get_ports {pr_rd pr_pair* pr_release}]
 set_output_delay {*}$outside -max $output_budget [get_ports {pr_valid pr_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {pr_valid pr_data*}]
 
 # RESET
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # TEST
 # The chains run at 100 MHz in shift, and the outside takes 4 ns of each test

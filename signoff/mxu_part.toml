@@ -24,9 +24,20 @@ sdc = ["constraints/mxu_part.sdc"]
 
 # The partition's ports face the channel stage of its half (plan, "Partition
 # port budgets"): inputs arrive 500 ps after the clock, and outputs leave the
-# top 700 ps.
+# top 700 ps. An input changes 5 ps after the clock at the earliest, from a
+# register of the top through its channel stage (plan, "Port budgets"); the
+# test ports, which the top's chains reach, keep 0.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.005, 0.5]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.7]
@@ -36,6 +47,15 @@ against = "mean"
 
 [[timing.port]]
 name = ["*"]
+modes = ["shift"]
+input_ns = [0.005, 0.5]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.7]

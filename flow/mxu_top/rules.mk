@@ -125,6 +125,23 @@ $(BUILD)/flat_timing.txt: $(BUILD)/flat_timing_func.txt $(BUILD)/flat_timing_shi
 
 flat-timing: $(BUILD)/flat_timing.txt
 
+# PARTITION INPUT ARRIVALS
+# The earliest change at the partitions' inputs in flat timing, against the
+# partition registers' mean clock arrival, by interface and corner. The
+# partition's minimum input delay is derived from it (the plan's section
+# "Port budgets"); flat timing's hold is the check on the figure.
+$(BUILD)/part_input_arrivals.txt: $(FLAT_INPUTS) scripts/part_input_arrivals.tcl
+	@echo "partition input arrivals in $@"
+	@ARRIVAL_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
+	  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
+	  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/part_input_arrivals.tcl > $(BUILD)/part_input_arrivals.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/part_input_arrivals.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+part-input-arrivals: $(BUILD)/part_input_arrivals.txt
+
 # TOP VIEWS
 # The top as a block for the chip: its abstract and one Liberty view a
 # corner, each from a session of its own, with the partitions' views of the

@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_hold
+}
 detailed_placement
 check_placement -verbose -report_file_name $results/5_1_global_route_placement.txt
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_final.rpt

@@ -1,10 +1,11 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, which clocks
-# them well before the registers and costs hold buffers at every input. Their
-# clock pins are taken off the clock net before the tree, and each is hung on
-# the register tree after it.
+# The tree builder would put the SRAMs on a macro tree of its own, balanced
+# apart from the registers, so that their arrival would follow from the
+# builder and not from the design. Their clock pins are taken off the clock
+# net before the tree, and each is hung on the register tree after it, at a
+# planned lead on the registers (below).
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,11 +22,16 @@ set_wire_rc -clock -layer M5
 build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes a buffer of its own beside the buffer of the nearest
-# register cluster, fed from the net that feeds that buffer or from the one
-# a level higher. Feed and size are those that bring the SRAM's arrival
-# nearest the registers' mean at the slow corner. The SRAM's clock pin alone
-# would slow a cluster's edge.
+# An SRAM clocked before the registers that launch its inputs meets its
+# 77.5 ps hold time with less delay on each of them. The lead costs the
+# write paths' setup and the read paths' hold, which have the larger
+# margins. Each SRAM takes a driver beside a buffer of the tree, fed from
+# that buffer's output, and a leaf beside the register cluster nearest the
+# SRAM. The driver carries the wire between them, so that the tree's own
+# nets keep their load. Feed and leaf size are those that bring the SRAM
+# nearest sram_clock_lead before the registers' mean at the fast corner,
+# with at most sram_clock_lead_limit at the slow corner.
+
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
@@ -75,37 +81,58 @@ foreach {iterm net} $sram_clocks {
   }
 
   set name clkbuf_sram_[incr hung]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  $buffer setLocation {*}[$nearest getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set leaf [odb::dbInst_create $block [$nearest getMaster] $name]
+  $leaf setLocation {*}[$nearest getLocation]
+  $leaf setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block ${name}_net]
   $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
+  [$leaf findITerm Y] connect $sram_net
   $iterm connect $sram_net
 
-  set feeds [list [[$nearest findITerm A] getNet]]
-  set upper [[lindex $feeds 0] getFirstDriverInst]
-  if {$upper ne "NULL" && [regexp {^(BUF|CKINV)} [[$upper getMaster] getName]]} {
-    lappend feeds [[$upper findITerm A] getNet]
+  set driver_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_driver] ${name}_driver]
+  $driver_buffer setPlacementStatus PLACED
+  set link_net [odb::dbNet_create $block ${name}_link]
+  $link_net setSigType CLOCK
+  [$driver_buffer findITerm Y] connect $link_net
+  [$leaf findITerm A] connect $link_net
+
+  # The feeds: the nets of the tree from the cluster buffer's input up to the
+  # root buffer's output, each with the buffer that drives it. The clock
+  # port's net is no feed: its driver lies outside.
+  set feeds {}
+  set upper [[[$nearest findITerm A] getNet] getFirstDriverInst]
+  while {[llength $feeds] < 32 && $upper ne "NULL" && [regexp {^(BUF|CKINV)} [[$upper getMaster] getName]]} {
+    lappend feeds [[$upper findITerm Y] getNet] $upper
+    set upper [[[$upper findITerm A] getNet] getFirstDriverInst]
   }
+  stop_on {[llength $feeds] == 0} "no buffer of the tree above [$nearest getName]"
   set pin [get_pins -of_objects [get_nets [$sram_net getName]] -filter "direction == input"]
   set choices {}
-  foreach feed $feeds {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
+  foreach {feed feed_driver} $feeds {
+    [$driver_buffer findITerm A] disconnect
+    [$driver_buffer findITerm A] connect $feed
+    $driver_buffer setLocation {*}[$feed_driver getLocation]
     foreach master $cts_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
+      $leaf swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
-      set gap [expr {[pin_arrival $pin slow] - [mean_clock_arrival clk slow]}]
-      lappend choices [list [expr {abs($gap)}] $feed $master $gap]
+      set lead_fast [expr {[mean_clock_arrival clk fast] - [pin_arrival $pin fast]}]
+      set lead_slow [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}]
+      lappend choices [list [expr {abs($lead_fast - $sram_clock_lead)}] $feed $master $lead_fast $lead_slow $feed_driver]
     }
   }
-  lassign [lindex [lsort -real -index 0 $choices] 0] off feed master gap
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $feed
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  puts [format "SRAM clock: %s from %s, %s, %.1f ps from the registers' mean" \
-    [[$iterm getInst] getName] [$feed getName] $master $gap]
+  set allowed {}
+  foreach choice $choices {
+    if {[lindex $choice 4] <= $sram_clock_lead_limit} {
+      lappend allowed $choice
+    }
+  }
+  stop_on {[llength $allowed] == 0} "no feed of the SRAM clock of [[$iterm getInst] getName] stays within the lead limit"
+  lassign [lindex [lsort -real -index 0 $allowed] 0] off feed master lead_fast lead_slow feed_driver
+  [$driver_buffer findITerm A] disconnect
+  [$driver_buffer findITerm A] connect $feed
+  $driver_buffer setLocation {*}[$feed_driver getLocation]
+  $leaf swapMaster [[ord::get_db] findMaster $master]
+  puts [format "SRAM clock: %s from %s, leaf %s, %.1f ps before the registers' mean at the fast corner, %.1f at the slow" \
+    [[$iterm getInst] getName] [$feed getName] $master $lead_fast $lead_slow]
 }
 global_connect

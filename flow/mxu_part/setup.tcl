@@ -56,6 +56,7 @@ set scan_out_port scan_out
 set scan_domains {{clk 16 0}}
 set scan_chain_limit 300
 set scan_sync_first_stage *first_stage*
+set scan_group_by_branch 1           ;# a chain's flops gate by gate
 set after_scan_swap {}
 
 # PLACEMENT
@@ -69,6 +70,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_max_skew 30                 ;# ps
 set sram_clock_pin clk
+set sram_clock_lead 40              ;# ps before the registers' mean, fast corner
+set sram_clock_lead_limit 75        ;# ps at the slow corner
+set sram_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_pins {*/clk}
 
 # REPAIR
@@ -76,3 +80,12 @@ set macro_clock_pins {*/clk}
 # block 4 to 6 ps worse than the block alone.
 set setup_margin 25                 ;# ps
 set hold_margin 10                  ;# ps
+
+# Hold is repaired behind the tree and on the extracted wires, not at global
+# route: there the estimates padded paths that extraction then showed with
+# over 50 ps of hold slack, such as the scale SRAM's outputs.
+set route_hold_repair 0
+
+# Hold repair may use the delay cells, which give a path its hold delay with
+# a fraction of the buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

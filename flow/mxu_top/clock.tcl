@@ -298,3 +298,112 @@ foreach {iterm tap} $part_taps {
 }
 detailed_placement
 fix_clock_cells
+
+# PORT REGISTERS
+# The input ports' budgets count from the registers' mean arrival, and the
+# weight and activation port registers sit at the end of long gated
+# branches, later than that mean: each of their inputs then needed hold
+# delay. Their clock gates are fed earlier, by a driver beside a buffer of
+# the centre's clock path and a leaf beside the gate, so that the registers
+# lead the mean by port_clock_lead at the fast corner. Setup has the input
+# budget's room there, and the lead at the slow corner stays within
+# port_clock_lead_limit, under the port registers' bound on their distance
+# from the mean.
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^SDF} $master]} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pins_mean {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set hung 0
+foreach gate_name $port_clock_gates {
+  set gate [$block findInst $gate_name]
+  stop_on {$gate eq "NULL"} "no clock gate $gate_name"
+  set registers [gate_registers $gate]
+  stop_on {[llength $registers] == 0} "no registers behind $gate_name"
+  set clock_iterm [$gate findITerm CLK]
+
+  # The feeds: the nets of the clock path above the gate, each with the
+  # buffer that drives it, up to the trunk.
+  set feeds {}
+  set upper [[$clock_iterm getNet] getFirstDriverInst]
+  while {[llength $feeds] < 64 && $upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+    lappend feeds [[$upper findITerm Y] getNet] $upper
+    if {[string match trunk_* [$upper getName]]} {
+      break
+    }
+    set upper [[[$upper findITerm A] getNet] getFirstDriverInst]
+  }
+  stop_on {[llength $feeds] == 0} "no buffer of the clock path above $gate_name"
+
+  set name tap_port_[incr hung]
+  lassign [$gate getLocation] gate_x gate_y
+  set leaf [odb::dbInst_create $block [$db findMaster $tap_buffer] $name]
+  $leaf setLocation $gate_x $gate_y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $clock_iterm disconnect
+  $clock_iterm connect $leaf_net
+  set driver [odb::dbInst_create $block [$db findMaster $trunk_buffer] ${name}_driver]
+  $driver setPlacementStatus PLACED
+  set link_net [odb::dbNet_create $block ${name}_link]
+  $link_net setSigType CLOCK
+  [$driver findITerm Y] connect $link_net
+  [$leaf findITerm A] connect $link_net
+
+  set choices {}
+  foreach {feed feed_driver} $feeds {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $feed
+    $driver setLocation {*}[$feed_driver getLocation]
+    foreach master $tap_buffers {
+      $leaf swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set lead_fast [expr {[mean_clock_arrival clk fast] - [pins_mean $registers fast]}]
+      set lead_slow [expr {[mean_clock_arrival clk slow] - [pins_mean $registers slow]}]
+      lappend choices [list [expr {abs($lead_fast - $port_clock_lead)}] $feed $master $lead_fast $lead_slow $feed_driver]
+    }
+  }
+  set allowed {}
+  foreach choice $choices {
+    if {abs([lindex $choice 4]) <= $port_clock_lead_limit} {
+      lappend allowed $choice
+    }
+  }
+  stop_on {[llength $allowed] == 0} "no feed of $gate_name stays within the lead limit"
+  lassign [lindex [lsort -real -index 0 $allowed] 0] off feed master lead_fast lead_slow feed_driver
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $feed
+  $driver setLocation {*}[$feed_driver getLocation]
+  $leaf swapMaster [$db findMaster $master]
+  estimate_parasitics -placement
+  puts [format "Port clock: %s from %s, leaf %s, registers %.1f ps before the mean at the fast corner, %.1f at the slow" \
+    $gate_name [$feed getName] $master $lead_fast $lead_slow]
+}
+detailed_placement
+fix_clock_cells

@@ -3,7 +3,7 @@ TOP := $(BUILD)/mxu_top
 # SYNTHESIS
 # The partitions are library cells of their slow view. The SRAMs' views are
 # read as well, because the constraints name them.
-$(TOP)/synth.stamp: $(PART_LIBERTY) FORCE
+$(TOP)/synth.stamp: $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib FORCE
 	$(call content_stamp,$(TOP_RTL) tools/synth.tcl constraints/mxu_top.sdc $(PART_LIBERTY),$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(TOP)/synth.v: private MACRO_LIBERTY := $(MACRO_LIBERTY) $(PART_LIBERTY)
@@ -13,9 +13,10 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # LAYOUT
 # The top's stamps also hold the layout tool's own settings for the level.
+# Stages behind the tree read the partition's fast view as well.
 TOP_SETTINGS = $(KIT_SETTINGS) $(LAYOUT_TOOL_SETTINGS_mxu_top)
 TOP_LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_top/setup.tcl flow/mxu_top/outline.tcl \
-  constraints/mxu_top.sdc $(PART_LEF) $(PART_LIBERTY)
+  constraints/mxu_top.sdc $(PART_LEF) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/mxu_top/floorplan.tcl flow/mxu_top/pins.tcl \
   flow/mxu_top/grid.tcl flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
 

@@ -85,6 +85,9 @@ set delay_buffer BUFx4f_ASAP7_75t_L
 set tap_tolerance 10.0              ;# ps from the common time
 set part_clock_pin clk
 set macro_clock_pins {u_part*/clk}
+set port_clock_gates {u_wt_port.u_data_gate.u_icg u_act_port.u_data_gate.u_icg}
+set port_clock_lead 30              ;# ps before the registers' mean, fast corner
+set port_clock_lead_limit 50        ;# ps at the slow corner, against 62.5 for port registers
 
 # REPAIR
 # The ring's scan links need about 270 ps of hold delay each at the fast
@@ -92,5 +95,6 @@ set macro_clock_pins {u_part*/clk}
 # far fewer cells than buffers, so hold repair may use them.
 set setup_margin 25                 ;# ps
 set hold_margin 12                  ;# ps, sign-off read hold 2 ps below the flow
+set route_hold_repair 0             ;# behind the tree and on extracted wires only
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40          ;# of the cells, most of it on the ring

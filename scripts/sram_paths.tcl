@@ -42,6 +42,28 @@ foreach {label kind direction} {read_setup max -from read_hold min -from write_s
   puts $report [format "%-12s %8.1f ps  %s -> %s" $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# EACH MACRO
+# The worst read and write hold of each macro, its clock arrival and its
+# lead on the registers' mean arrival.
+set mean [mean_clock_arrival clk]
+puts $report [format "registers' mean clock arrival %.1f ps" $mean]
+puts $report [format "%-70s %8s %8s %10s %10s" macro clock lead read_hold write_hold]
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set clock_pin [get_pins $name/clk]
+  set arrival [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
+  set slacks {}
+  foreach direction {-from -to} {
+    set paths [find_timing_paths -path_delay min $direction $macro -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      close $report
+      fail "no hold path $direction $name"
+    }
+    lappend slacks [get_property [lindex $paths 0] slack]
+  }
+  puts $report [format "%-70s %8.1f %8.1f %10.1f %10.1f" $name $arrival [expr {$mean - $arrival}] {*}$slacks]
+}
 close $report
 
 report_checks -path_delay max -from $macros -digits 1

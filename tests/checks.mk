@@ -60,7 +60,8 @@ test: model-check unit-scale-store ir-split-bad-inputs function-part function-to
 # open.
 SIGNOFF_FLAGS ?=
 signoff: gds-part views-part gds-top timing-part timing-top sram-paths check-part check-top check-top-routed \
-  scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top
+  scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
+  part-input-arrivals port-clock-paths
 	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-split

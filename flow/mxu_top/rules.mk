@@ -126,6 +126,25 @@ $(BUILD)/flat_timing.txt: $(BUILD)/flat_timing_func.txt $(BUILD)/flat_timing_shi
 
 flat-timing: $(BUILD)/flat_timing.txt
 
+# PORT REGISTERS AHEAD OF THE MEAN
+# The registers behind the gates that the clock tree feeds early: their
+# clock arrival, hold into and out of them, and their gates' enable setup,
+# in the functional mode at SS and FF on the routed top.
+PORT_CLOCK_GATES = $(shell sed -n 's/^set port_clock_gates {\(.*\)}.*/\1/p' flow/mxu_top/setup.tcl)
+
+$(TOP)/port_clock_paths.txt: $(TOP)/final.spef scripts/port_clock_paths.tcl constraints/mxu_top.sdc flow/mxu_top/setup.tcl
+	@rm -f $@.part
+	@test -n "$(PORT_CLOCK_GATES)" || { echo "no port_clock_gates in flow/mxu_top/setup.tcl"; exit 1; }
+	@for corner in slow fast; do \
+	  PORT_MODE=func PORT_CORNER=$$corner PORT_GATES="$(PORT_CLOCK_GATES)" PORT_REPORT=$@.part \
+	  PORT_NETLIST=$(TOP)/final.v PORT_SPEF=$(TOP)/final.spef PORT_PART_LIBERTY=$(PART_VIEWS)/mxu_part_$$corner.lib \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/port_clock_paths.tcl > $(TOP)/port_clock_paths_$$corner.log 2>&1 \
+	  || { tail -n 20 $(TOP)/port_clock_paths_$$corner.log; rm -f $@.part; exit 1; }; done
+	@mv $@.part $@
+	@cat $@
+
+port-clock-paths: $(TOP)/port_clock_paths.txt
+
 # PARTITION INPUT ARRIVALS
 # The earliest change at the partitions' inputs in flat timing, against the
 # partition registers' mean clock arrival, by interface and corner. The
@@ -287,7 +306,7 @@ handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
 	done; done; done
 	@cat $(HANDOFF_READ)/*.txt | tee $(HANDOFF_READ)/summary.txt
 
-.PHONY: views-top delay-cells-top hold-cells part-input-arrivals handoff
+.PHONY: views-top delay-cells-top hold-cells part-input-arrivals port-clock-paths handoff
 
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of

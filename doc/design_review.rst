@@ -341,3 +341,103 @@ and then covered by run 07.
        their times and the bad inputs they fail on.
      - ``make unit-scale-store`` (CI) and the scan shift of both levels in
        ``make signoff`` (run 07).
+
+Review of the clock change for release 1.1
+------------------------------------------
+
+Release 1.1 clocks the partition's SRAMs ahead of its registers and the top's
+weight and activation port registers ahead of the mean. Before the change
+was built into a release, it was read by a reviewer who had only the
+requirements, the plan and the change. Eight findings came out of it. Each is
+answered below and covered by run 09, whose figures are estimates where they
+rest on the SRAMs' typical view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - K1
+     - The SRAM's lead was derived as an even trade, while a clock path that
+       leaves the tree near the root loses reconvergence credit on the read
+       and write paths alike. Read hold at SS could fall to about 26 ps, and a
+       far-edge SRAM with a small lead could need more delay than before.
+     - high
+     - Measured for each macro on the routed partition. The plan's section
+       "SRAM clock" now gives the routed leads and the slack that remains.
+     - ``make sram-paths``, run 09: read hold at least +52.6 ps at SS and
+       +82.7 ps at FF, write hold at least +19.5 ps at FF after repair, on
+       every macro; delay cells at SRAM inputs 394 against 1,530 in
+       release 1.0. Sign-off's hold at every corner.
+   * - K2
+     - The 75 ps bound at SS is met on the tree's estimates, with 1 ps to
+       spare, and nothing bounds the routed lead.
+     - medium
+     - Confirmed. Routed, two macros lead by 75.5 and 81.3 ps at SS. The
+       bound stands for the read paths' hold, which keeps over 40 ps above
+       its margin. The plan says that the bound holds on the estimates only.
+     - ``make sram-paths`` lists each macro's routed lead in every sign-off
+       run (run 09: 50.1 to 81.3 ps at SS, 21.4 to 47.3 ps at FF).
+   * - K3
+     - The port registers' lead is bounded on each gate's mean, while
+       sign-off bounds each register at 62.5 ps, and the 30 ps aim at FF
+       cannot be met under the 50 ps bound at SS.
+     - high
+     - Measured for each register. The registers behind each gate lie within
+       6 ps of each other. The plan now gives the SS to FF ratio of 1.7 and
+       says that the bound decides.
+     - ``make port-clock-paths``, run 09, and sign-off's port-register check
+       of the top, which passes at every corner with at most 48.3 ps from the
+       mean at SS (``u_wt_port.beat_data[145]``).
+   * - K4
+     - The paths out of the moved registers lose the whole move, and so do
+       the scan links out of each moved group.
+     - medium
+     - Measured. Hold repair restores the margin on them, and the plan counts
+       the cost.
+     - ``make port-clock-paths``, run 09: hold out of the weight and
+       activation registers +12.6 and +16.3 ps at FF; 141 delay cells on
+       those paths against 33 in release 1.0, and 276 fewer at the inputs.
+       Sign-off's hold in both modes.
+   * - K5
+     - The gates' enables lose setup by the lead and the branch below the
+       gate.
+     - medium
+     - Measured.
+     - ``make port-clock-paths``, run 09: enable setup +590.5 ps (weights)
+       and +696.5 ps (activations) at SS.
+   * - K6
+     - New clock nets are added after the tree builder has run. A feed on
+       the trunk would load the partitions' balanced taps, and an SRAM could
+       end up clocked through a gate.
+     - medium
+     - The top's feeds are the centre's tap and its delay chain
+       (``tap_centre_net``, ``tap_centre_delay_8_net``), not the trunk. An
+       SRAM's feeds are the nets of its cluster's buffer path to the root,
+       which passes buffers only, and the SRAM path reports show each SRAM
+       clocked through the root and its two buffers. The new buffers are
+       legalised by the tree stage's detailed placement.
+     - Run 09's sign-off: electrical (worst slew 270 ps against 320 in the
+       partition), clocks (clock slew and port registers), placement and
+       routing checks pass at both levels.
+   * - K7
+     - The partition now uses the delay cells, hold is no longer repaired at
+       global route, and the partition's chains follow the gates, none of
+       which the plan described.
+     - medium
+     - The plan's sections "Hold repair" and "Scan" describe them with their
+       reasons and counts.
+     - Run 09: sign-off DRC and router violations 0 and the electrical check
+       met at both levels, global route of the partition ends with 1 track of
+       overflow, the scan shift of both levels passes.
+   * - K8
+     - The integration notes did not state the leads, the comments pointed the
+       reader to the plan, and one cited a section that does not exist.
+     - low
+     - The integration notes' section "Clocks and modes" states both leads,
+       and the comments stand on their own.
+     - A reading of the notes and the flow scripts.

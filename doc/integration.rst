@@ -9,7 +9,7 @@ behaviour at the ports is given in the *Wavelet-MXU interface* and the
 structure in the *Wavelet-MXU plan*. These notes give what the chip needs to
 place, connect, feed, time and test the tile.
 
-The figures come from run 07 unless another run is named. The kit gives the
+The figures come from run 09 (release 1.1) unless another run is named. The kit gives the
 SRAM macros a typical view only, so the figures that rest on them (power, IR
 drop, the timing of the paths through the macros and the macro area) are
 estimates.
@@ -212,6 +212,15 @@ under Rebanked memories.
      - 1
      - not a timing mode of the sign-off
 
+Two sets of registers are clocked ahead of the rest on purpose. Inside each
+partition the SRAMs lead the registers' mean arrival by 21 to 47 ps at FF and
+50 to 81 ps at SS, which eases hold at their inputs. At the top the weight and
+activation port registers lead the mean by 26 and 17 ps at FF and 44 and 36 ps
+at SS, within the 62.5 ps that the sign-off allows a port register, which
+eases hold at those ports. The budgets of the ``wt_*`` and ``act_*`` inputs
+still count from the mean, and the Liberty views hold the ports' arcs as
+built.
+
 The partition has no ``scan_mode`` port, and its ``scan_en`` takes the values
 above. The flow places and repairs on a merged view in which both signals are
 free, so that the shift paths get hold repair as well. Only func and shift are
@@ -267,7 +276,10 @@ synchroniser of its domain, bounded to 1,250 ps, with no hold check.
 
 The partition's constraints give its inputs 500 ps and its outputs 700 ps, the
 scan ports included, and 4 ns to the scan ports in shift, with ``scan_en`` held
-as at the top and the same driver and load. They matter only to timing that
+as at the top and the same driver and load. The partition's inputs other than
+the scan ports have a minimum delay of 5 ps, since the top drives each of them
+from a register through a channel stage; flat timing of both levels measured
+at least 17.7 ps. They matter only to timing that
 takes the partition apart from the top.
 
 Resets
@@ -336,8 +348,17 @@ tile's drop unchecked.
 
 The tile takes the whole 3% from its feed points inward. The drop of the chip
 grid up to the M9 feed points is outside that share and must fit in the chip's
-budget beside it. At 800 MHz with the sustained workload's activity a partition
-draws 38.6 mW and the tile 317.4 mW, both estimates.
+budget beside it.
+
+At 800 MHz with the sustained workload's activity the sign-off gives a
+partition 38.3 mW and the tile 314.4 mW. These figures count each SRAM with
+its view's own internal and leakage power and add the specification's 1.2 mW
+per 128x64 and 2.0 mW per 64x256 to it, so 20.6 mW of each partition's
+32.2 mW of macro power comes from the views beside the specification's
+11.6 mW. With the specification's macro power alone a partition draws
+17.8 mW (6.2 mW of logic) and the tile 150.0 mW (7.9 mW of the top's own
+logic). All are estimates. The IR drop above was computed at the heavier
+load.
 
 Test
 ----
@@ -388,19 +409,19 @@ Measured figures
    * - Figure
      - Value
    * - partition, setup (func, SS) and hold (FF)
-     - +67.9 ps, +11.3 ps
+     - +84.8 ps, +10.3 ps
    * - top, setup (func, SS) and hold (FF)
-     - +54.8 ps, +9.8 ps
+     - +66.9 ps, +9.7 ps
    * - both levels flat, func setup (SS) and hold (FF), shift hold (FF)
-     - +41.0 ps, +4.0 ps, +8.2 ps
+     - +99.2 ps, +10.4 ps, +10.4 ps
    * - ``ring_clk``, setup and hold in both modes
-     - setup +3,777.8 ps (func) and +536.2 ps (shift) at SS, hold +10.7 ps
-       (func) and +10.0 ps (shift) at FF against the 300 ps uncertainty
+     - setup +3,769.6 ps (func) and +555.7 ps (shift) at SS, hold +12.3 ps
+       at FF in both modes against the 300 ps uncertainty
    * - mean clock insertion, ``clk`` and ``ring_clk``, SS and FF
-     - top ``clk`` 642.7 and 391.0 ps, ``ring_clk`` 343.8 and 220.0 ps;
-       partition ``clk`` 184.0 and 111.5 ps
+     - top ``clk`` 608.2 and 369.8 ps, ``ring_clk`` 314.1 and 197.3 ps;
+       partition ``clk`` 194.6 and 117.5 ps
    * - cells, routed
-     - 17,914 a partition, 20,272 at the top, 163,584 in the tile
+     - 15,106 a partition, 19,884 at the top, 140,732 in the tile
    * - testbench runs core_reset, ring_reset and scan_reset
      - pass, with beats offered at every edge of each reset
    * - throughput, 1,024-deep row (testbench run workload)
@@ -415,17 +436,20 @@ Known weaknesses
 
 None of these fails a check.
 
-- The top holds 4,869 delay cells (421.7 um2): 1,751 on the ring's scan links,
-  931 on the core's, 2,097 on functional paths and 90 on more than one
-  (``make delay-cells-top``). A link between two ring flops of the same edge needs
-  about 270 ps of delay at FF against the ring's 300 ps hold uncertainty.
-- The top's hold repair uses the kit's HB delay cells, although the platform's
-  general dont-use list bars them.
-- Hold at FF is thin across the boundary: flat timing of both levels reads
-  +4.0 ps in func, from ``scan_in[143]`` to a scan input of the weight port,
-  against +9.8 ps for the top alone.
-- Global routing of the top leaves 833 tracks of overflow on 790 gcell edges
-  at the channel stages, which detailed routing clears (no violation).
+- The top holds 4,159 delay cells (361.2 um2): 1,626 on the ring's scan links,
+  805 on the core's, 906 at its input ports, 701 on other functional paths
+  and 117 on more than one (``make delay-cells-top``). A link between two ring
+  flops of the same edge needs about 270 ps of delay at FF against the ring's
+  300 ps hold uncertainty, and the ring's ports and hold loops meet the same
+  figure.
+- Hold repair at both levels uses the kit's HB delay cells, although the
+  platform's general dont-use list bars them.
+- The partition's inputs assume a minimum delay of 5 ps, which the top's
+  drivers do not give on these layouts (-2.8 ps at FF on ``pr_rd``). The top's
+  timing against the partition's views and flat hold (+18.8 ps across the
+  boundary) cover it.
+- Two SRAMs lead the registers by more than the flow's 75 ps bound at SS once
+  routed (81.3 and 75.5 ps). Read hold stays at +52.6 ps or more.
 - Five mutants of the sign-off's mutant check survive in the partition (12,
   15, 92, 98 and 105). They are argued, not proved, to be beyond reach of
   legal inputs. The top's are all caught.

@@ -184,6 +184,51 @@ These are wider than the 10% first planned by about 100 ps on the late side.
 Every figure in this plan that rests on the macros' timing or power is an
 estimate.
 
+A factor for each corner could be applied: sign-off reads the constraints in
+a session for each corner and names the corner to them. The kit gives no
+sound figure for the check arcs, though. Over the DFFHQNx1 (LVT) setup and
+hold tables, the FF/TT ratio of the hold time runs from -20.9 to 124.2 on the
+rising data edge, whose values cross zero, and from 0.539 to 1.363 on the
+falling edge; the SS/TT ratio runs from -89.8 to 52.9 and from 1.013 to 3.737
+(``scripts/corner_ratios.py``). A flop's hold at FF can thus exceed its TT
+value, and no factor below 1 follows from the tables. The bound of 1.55 on
+the check arcs therefore stands at every corner, and the macros' hold time
+reads 77.5 ps at FF as well.
+
+SRAM clock
+~~~~~~~~~~
+
+An SRAM clocked before the registers that launch its inputs needs less delay
+on each of them: the 77.5 ps hold time counts from the SRAM's clock. In
+release 1.0 the SRAMs were clocked at the registers' mean arrival. At FF a
+write-data path then read as follows (run 08's partition): launching register
+clocked at 107.8 ps, the SRAM at 117.0 ps, so the hold check stood at
+117.0 + 8 (uncertainty) - 12.7 (reconvergence) + 77.5 = 189.9 ps, while the
+data reached the pin 45 to 55 ps after the launching clock, about 155 to
+165 ps. Each such input needed 25 to 35 ps of delay and the 10 ps margin, two
+to five buffers, and 1,530 delay cells stood at SRAM inputs.
+
+A lead of the SRAM clock on the registers costs the same time on the paths
+out of the SRAMs, whose hold is the read path, and on the write paths' setup.
+Release 1.0 left +120.1 ps of read hold at SS and +127.1 ps at FF, and
++633.9 ps of write setup at SS (``make sram-paths``, run 07). The lead at SS
+is about 1.8 times the lead at FF, since it is the delay of the tree's lower
+levels. The flow therefore aims at 40 ps before the registers' mean at FF,
+which covers the deficit above for most inputs, and refuses any SRAM clock
+that leads by more than 75 ps at SS, which keeps at least 45 ps of read hold
+at SS above the 10 ps margin. ``flow/mxu_part/clock.tcl`` hangs each SRAM on
+two buffers of its own: a driver beside a buffer of the register tree, fed
+from that buffer's output, and a leaf beside the register cluster nearest the
+SRAM, which drives the SRAM's clock pin. It tries every net of the tree from
+the root's output down to the cluster and every leaf size, and keeps the one
+nearest the aim within the bound. The wire from the root to the SRAMs on
+the partition's far edge limits the lead: on the tree's estimates the SRAMs
+lead by 10 to 43 ps at FF and by 42 to 74 ps at SS. Routed and extracted
+(``make sram-paths``, run 09) they lead by 21 to 47 ps at FF and 50 to
+81 ps at SS, so the bound holds on the estimates only. Read hold is then at
+least +52.6 ps at SS and +82.7 ps at FF, write setup +661.7 ps at SS, and
+the delay cells at SRAM inputs fell from 1,530 to 394.
+
 Each macro is placed behind a wrapper (``mxu_sram_128x64``, ``mxu_sram_64x256``).
 The kit's simulation views of the macros are empty stubs, so the project writes
 their behavioural models.
@@ -324,6 +369,22 @@ Clocks, resets and modes
   on the partitions' south edges, and it is balanced so that each partition's
   port registers see the clock near the arrival at its channel stage. Each
   partition builds its own tree below its pin.
+- The budgets of the top's input ports count from the registers' mean
+  arrival. In release 1.0 the weight and activation port registers sat at the
+  end of long gated branches: at FF the reference register of the budgets was
+  clocked at 352.4 ps and ``u_wt_port.beat_data[7]`` at 406.4 ps (run 08), so
+  each of their inputs needed about 55 ps of delay with the margin, and
+  974 delay cells stood there. After the tree, the flow feeds the gates of
+  ``u_wt_port`` and ``u_act_port`` from the centre's clock path through a
+  driver and a leaf of their own, aiming at 30 ps before the mean at FF with
+  at most 50 ps at SS. The lead at SS is about 1.7 times the lead at FF, so
+  the bound decides. Sign-off allows a port register 62.5 ps (5% of the
+  period) from the mean. Routed (``make port-clock-paths``, run 09) the
+  weight registers lead by 25.9 ps at FF and 44.3 ps at SS, the activation
+  registers by 17.0 and 36.3 ps, and sign-off finds no port register more
+  than 48.3 ps from its mean at SS. The gates' enables keep +590.5 ps of setup at SS. The paths out
+  of those registers lose the lead as hold margin: the delay cells on them
+  rose from 33 to 141, against 276 fewer at the inputs.
 - ``ring_clk`` feeds only the ring node in the centre region, 177 flops: the
   input and output port registers (45 bits each), the falling-edge ring stage
   (45), the transfer word and request (38), and the synchronisers.
@@ -665,11 +726,61 @@ pin, against about 75 ps of clock-to-output and a short wire, because the
      - Input delay
      - Output delay
    * - ``wl_*``, ``bc_*``, ``pr_rd``, ``pr_pair``, ``pr_release``, ``rst_n``
-     - 500 ps
+     - 500 ps, at least 5 ps
      -
    * - ``pr_valid``, ``pr_data``
      -
      - 700 ps
+
+An input of the partition changes at the earliest from a register of the
+top, after its clock-to-output and the wire of its channel stage, and never
+at the partitions' mean clock arrival, which a minimum input delay of 0
+assumed. Flat timing of release 1.0 (both levels on their extracted wires,
+``make part-input-arrivals``) measured the earliest change at each
+interface's pins, against the mean clock arrival at the registers of the
+same partition, at the driving cell's output so that the wire's delay is left
+out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition inputs
+     - Earliest, FF
+     - Earliest, SS
+   * - ``bc_*``
+     - 17.7 ps
+     - 54.3 ps
+   * - ``pr_rd``, ``pr_pair``, ``pr_release``
+     - 19.0 ps
+     - 59.4 ps
+   * - ``wl_*``
+     - 23.9 ps
+     - 59.3 ps
+   * - ``rst_n``
+     - 48.6 ps
+     - 119.5 ps
+   * - ``scan_in``
+     - -20.1 ps
+     - -25.9 ps
+
+The top's hold repair keeps its 12 ps margin at the partitions' pins on top
+of what the partition's budget assumes, so the budget can take the earliest
+figure less 12 ps: 17.7 - 12 = 5.7 ps, rounded down to 5 ps for every input
+but the test ports, which the top's chains reach from registers clocked
+before the partition's and keep 0. Flat hold across both levels checks the
+figure on every build, and ``make part-input-arrivals`` measures it again.
+
+On the layouts of release 1.1 (run 09) the same measurement reads 0.3 ps
+(``bc_*``), -2.8 ps (``pr_rd``), 10.7 ps (``wl_*``) and 15.9 ps (``rst_n``) at
+FF, at the top's driving cell. The earliest change thus moves with the top's
+tree by about 20 ps from one build to the next, and a budget measured on one
+build does not bound the next. What keeps the assembled block correct is the
+top's own hold repair against the partition's views, which carry each input's
+hold requirement from the pin, and flat hold across both levels: in run 09 the
+worst hold across the boundary is +18.8 ps at FF in shift and +19.4 ps in
+func, and no delay cell of the top stands before a partition input. The
+partition's own sign-off assumes the 5 ps, so its reported hold on those
+inputs can be up to about 8 ps better than in the assembled block.
 
 In the shift mode the test ports of both levels get 4 ns of the 10 ns period
 outside the block. ``scan_en`` and ``scan_mode`` are static in functional use.
@@ -703,7 +814,17 @@ pin strap and shortens that stretch.
 
 The macros draw 1.2 mW per 128x64 and 2.0 mW per 64x256 at 800 MHz, which is
 11.6 mW for a partition and 92.8 mW for the block. These figures come from the
-typical view and are estimates. The logic power is taken from the sustained
+typical view and are estimates.
+
+The sign-off power check counts each macro with its view's own internal and
+leakage power and adds these figures to it, as its setting for macro power is
+defined. The 128x64 view's clock pin alone draws about 2.2 mW at 800 MHz. In
+run 09 a partition reads 38.3 mW, of which 32.2 mW are the macros: 20.6 mW
+from the views and 11.6 mW from the specification. With the specification's
+macro power alone, a partition draws its logic power and 11.6 mW,
+6.2 + 11.6 = 17.8 mW, and the block 7.9 + 8 x 17.8 = 150.0 mW, against the
+run's 314.4 mW. Both are estimates. The IR drop is computed at the run's
+heavier macro load, which errs on the safe side. The logic power is taken from the sustained
 workload's activity, and the partition's is measured as soon as it is placed,
 because its share of the drop is the smaller one.
 
@@ -722,8 +843,9 @@ The known long paths have these budgets.
    * - macro to read register
      - 1
      - 338 ps of derated clock-to-output, the buffer and depth mux and up to
-       about 65 um of wire. Measured at +653 ps of slack at SS and +764 ps
-       at FF on the routed partition (``make sram-paths``, run 07, estimate)
+       about 65 um of wire. Measured at +733.8 ps of slack at SS and
+       +800.1 ps at FF on the routed partition, with the SRAMs' clock lead
+       (``make sram-paths``, run 09, estimate)
    * - broadcast register to channel stage
      - 1
      - about 250 um of repeated wire (247.5 um along the channel), about 225 ps,
@@ -826,12 +948,12 @@ The design has full scan, and a chain holds at most 300 flops.
      - 300
 
 - Flops are swapped to scan flops after the floorplan and stitched by location
-  after a first global placement. At the top, each chain then takes the flops
-  of one gated clock net after each other. Links between gated branches carry
-  the branches' skew, and with plain location order nearly every link of the
-  top needed hold delay (8,432 delay cells with a 20 ps margin, against 4,647
-  with 12 ps in run 06, as counted in that run; by the rule of the table
-  below, run 07 holds 4,869).
+  after a first global placement. Each chain then takes the flops of one gated
+  clock net after each other, at both levels. Links between gated branches
+  carry the branches' skew, and with plain location order nearly every link
+  of the top needed hold delay (8,432 delay cells with a 20 ps margin, against
+  4,647 with 12 ps in run 06). In the partition the same order took the scan
+  links from 551 delay cells to 52 behind the tree.
 - A partition's chains stay inside it. The top's core chains are separate from
   them, and ring flops have their own chain, on ``ring_clk``.
 - A chain that mixes clock edges takes its falling-edge flops first. A
@@ -847,43 +969,134 @@ the 300 ps hold uncertainty, about nine delay cells a flop. The ring node has
 register and the stage between them runs on the falling edge. That is up to
 some 1,600 delay cells, counted in the top's size.
 
-Hold repair at the top may use the kit's delay cells (HB1xp67 to HB4xp67),
-which the platform's general dont-use list bars with every ``*xp*`` cell. The
-platform bars these small cells to ease congestion. At the top the measure of
-that is routability and the electrical limits, and run 07 shows both with the
-delay cells in place: detailed routing and the sign-off DRC end with no
-violation, global routing leaves overflow only at the channel stages (833
-tracks on 790 gcell edges, up to ten tracks at the north-west stage), which
-detailed routing clears, and the sign-off electrical check meets every slew,
-capacitance and fanout limit. ``make delay-cells-top`` counts the delay cells
-by what they delay:
+Hold repair
+-----------
+
+Hold is repaired with a margin of 10 ps in the partition and 12 ps at the top,
+behind the clock tree on estimated wires and again on the extracted wires of
+the routed level. Global route repairs setup only. There the estimates asked
+for delay on paths that extraction then showed with over 50 ps of hold, such
+as the scale SRAM's read paths, and a partition routed without hold repair at
+global route held 1,575 delay cells against 1,926 with it.
+
+Hold repair at both levels may use the kit's delay cells (HB1xp67 to
+HB4xp67), which the platform's general dont-use list bars with every ``*xp*``
+cell to ease congestion. Other repairs may not use them, since they would take
+them as small buffers. The measure of congestion is routability and the
+electrical limits, and run 09 shows both with the delay cells in place at both
+levels: detailed routing and the sign-off DRC end with no violation, and the
+sign-off electrical check meets every slew, capacitance and fanout limit.
+
+``make delay-cells-part`` and ``make delay-cells-top`` count the delay cells
+of each routed level by what they delay, and ``make hold-cells`` adds each
+class's share of the level's logic power from the sign-off power report. A
+delay cell is every HB cell and every buffer that hold repair inserted (named
+``hold``). Its class comes from the loads it reaches through buffers and
+inverters and from the start points of its fan-in: an SRAM input, an input
+from one interface's ports, a scan link of the core or of the ring, another
+functional path, or more than one of these. Release 1.0 (run 08) against
+release 1.1 (run 09):
 
 .. list-table::
    :header-rows: 1
 
-   * - Cause (run 07)
-     - Delay cells
-     - Area (um2)
-   * - ring scan links
-     - 1,751
-     - 169.9
+   * - Class
+     - Partition, 1.0
+     - Partition, 1.1
+     - Top, 1.0
+     - Top, 1.1
+   * - SRAM inputs
+     - 1,530
+     - 394
+     -
+     -
+   * - partition inputs (``wl``, ``bc``, ``pr``, ``rst``)
+     - 845
+     - 363
+     -
+     -
+   * - top inputs (``wt``, ``act``, ``res``)
+     -
+     -
+     - 978
+     - 703
+   * - ring inputs
+     -
+     -
+     - 223
+     - 203
+   * - test inputs
+     - 1
+     - 1
+     - 8
+     - 4
    * - core scan links
+     - 955
+     - 273
      - 931
-     - 64.3
-   * - functional paths
-     - 2,097
-     - 179.8
-   * - more than one of these
+     - 805
+   * - ring scan links
+     -
+     -
+     - 1,751
+     - 1,626
+   * - other functional paths
+     - 723
+     - 495
+     - 888
+     - 701
+   * - more than one
+     - 291
+     - 49
      - 90
-     - 7.7
+     - 117
    * - all
+     - 4,345
+     - 1,575
      - 4,869
-     - 421.7
+     - 4,159
 
-A delay cell is every HB cell and every buffer that hold repair inserted
-(named ``hold``). The functional ones delay mostly the D inputs of the top's
-own flops, most of them on ``clk``. Where they come from, path by path, has not
-been analysed.
+The block, eight partitions and the top, held 39,629 delay cells in release
+1.0 and 16,759 (42.3%) in release 1.1. Causes and answers, class by class:
+
+- SRAM inputs. The SRAMs' 77.5 ps hold time counts from their clock, which sat
+  at the registers' mean. They are now clocked ahead of the registers
+  (section "Memories").
+- Partition inputs. Their minimum input delay was 0 against the registers'
+  mean, and is now derived from flat timing (section "Port budgets").
+- The top's weight and activation inputs. Their port registers were clocked
+  about 50 ps after the reference of the budgets, and their gates are now fed
+  earlier (section "Clocks, resets and modes"). The paths out of those
+  registers lose the lead, and the delay cells on them rose from 33 to 141.
+- Core scan links. Within one gated branch a link from a flop's QN to the
+  next SI holds about 10 ps at FF before any delay: 31 ps of clock-to-output
+  less 6.4 ps of hold time, the 8 ps uncertainty and about 7 ps of skew and
+  derate between two leaf buffers of the branch after reconvergence. That is
+  the 10 ps margin itself, so most remaining links take one HB1 cell. Links
+  between branches carry the branches' skew too. Ordering the branches of
+  each chain by their clock arrival behind the tree was tried and gave no
+  fewer cells once routed (run 09's record).
+- Ring scan links. Every link between two ring flops of the same edge needs
+  about 270 ps at FF against the 300 ps hold uncertainty that the
+  specification gives ``ring_clk``. The chain cannot alternate edges: a
+  rising-edge flop ahead of a falling-edge one passes its bit on in the same
+  shift cycle, so the falling flop could never be loaded on its own. A shift
+  clock of its own for the ring flops in test mode leaves the SI checks of the
+  functional mode on ``ring_clk``, unless each ring flop sits between two
+  core flops in the chains, and the testbench drives ring accesses with
+  ``scan_mode`` high, which a clock switch on ``scan_mode`` alone would break.
+  This release keeps the ring chain as it was.
+- The top's other functional delay cells. 322 delay paths between ring flops
+  of one edge, most of them the hold loops of the enabled transfer word and
+  address registers, which meet the same 300 ps uncertainty. 175 delay the
+  ring's output registers to the ``ring_out`` ports, whose minimum output
+  delay of 0 meets it too. 117 delay core paths between gated branches
+  (``u_align`` to ``u_broadcast``, the activation skid buffer), whose skew
+  reaches 50 ps at FF, 47 delay partition outputs into the south channel
+  stages' ``return_data`` registers (212 in release 1.0), and 40 reach
+  registers of both clocks. The partition's own functional delay cells are
+  mostly copies between gated branches (``u_scale_store.scale_word`` to
+  ``u_rescale.hold_scale``, 22 ps of skew at FF).
 
 Sizing
 ------
@@ -909,18 +1122,26 @@ we plan it at about 20,000 routed. The block is then about 164,000 cells.
      - First synthesis
      - Synthesis, run 07
      - Routed, run 07
+     - Routed, run 09
    * - partition
      - 12,759
      - 12,226
-     - 17,914
+     - 17,914 (4,345 delay cells)
+     - 15,106 (1,575 delay cells)
    * - top
      - 9,706
      - 10,222
      - 20,272 (4,869 delay cells)
+     - 19,884 (4,159 delay cells)
    * - block
      -
      -
      - 163,584
+     - 140,732
+
+Release 1.1 (run 09) recovers most of the partition's hold repair (section
+"Hold repair"), so a partition now routes at about 15,100 cells and the block
+at about 141,000.
 
 At 8 columns, the most that the plan accepts, the partition is still the
 nearest it can come to 26,000 cells, so ``COLUMNS`` stays at 8 and the block

@@ -143,6 +143,28 @@ and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
      - 0
      - as run 07
      - ``08_release.rst``
+   * - 09
+     - mxu_part
+     - hold-repair recovery; rebuilt from a clean checkout, whole sign-off,
+       SIGNOFF PASS
+     - +84.8
+     - 0
+     - +10.3 (FF)
+     - 1 track at global route, 0 after detailed routing
+     - 0
+     - 13,381 die
+     - ``09_hold_recovery.rst``
+   * - 09
+     - mxu_top
+     - hold-repair recovery; rebuilt from a clean checkout, whole sign-off,
+       SIGNOFF PASS
+     - +66.9
+     - 0
+     - +9.7 (FF)
+     - 695 tracks at global route, 0 after detailed routing
+     - 0
+     - 140,619 die
+     - ``09_hold_recovery.rst``
    * - mutants
      - both
      - function checks

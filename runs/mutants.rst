@@ -185,3 +185,11 @@ both resets. The partition caught 28 of 30 and 17 of 20, with the same five
 survivors (12, 15, 92, 98 and 105). The top caught 30 of 30 and 20 of 20.
 Its RTL changed, so its mutants are not the same draw as before, and whether
 the old mutant 13 would now be caught was not run on its own.
+
+Run 09
+------
+
+Release 1.1 changed neither the RTL nor the testbench, which the lock holds
+unchanged. The whole sign-off runs of run 09 drew the mutants again with the
+same result: the partition caught 28 of 30 and 17 of 20, with the same five
+survivors, and the top 30 of 30 and 20 of 20.

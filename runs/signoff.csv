@@ -3,32 +3,32 @@ mxu_part,bench_fiverow_cycles,263
 mxu_part,bench_groupswitch_idle_cycles,0
 mxu_part,bench_row_outputs,64
 mxu_part,bench_sweep_cycles,256
-mxu_part,cell_area_um2,2681.7
+mxu_part,cell_area_um2,2426.84
 mxu_part,core_area_um2,12882.8
 mxu_part,die_area_um2,13381
 mxu_part,excepted_endpoints,0
 mxu_part,exceptions,2
-mxu_part,hold_slack_ns,0.011275
+mxu_part,hold_slack_ns,0.010322
 mxu_part,period_ns,1.25
-mxu_part,power_mw,38.602
-mxu_part,setup_slack_ns,0.067946
+mxu_part,power_mw,38.3228
+mxu_part,setup_slack_ns,0.084774
 mxu_part,synth_cells,12226
 mxu_part,timed_endpoints,14394
-mxu_part,wire_length_um,146457
+mxu_part,wire_length_um,142297
 mxu_top,bench_fiverow_cycles,263
 mxu_top,bench_groupswitch_idle_cycles,0
 mxu_top,bench_row_outputs,64
 mxu_top,bench_sweep_cycles,256
-mxu_top,cell_area_um2,3264.84
+mxu_top,cell_area_um2,3196.71
 mxu_top,core_area_um2,140619
 mxu_top,die_area_um2,140619
 mxu_top,excepted_endpoints,432
 mxu_top,exceptions,12
-mxu_top,hold_slack_ns,0.009806
+mxu_top,hold_slack_ns,0.009662
 mxu_top,max_delays_ns,1.25
 mxu_top,period_ns,1.25
-mxu_top,power_mw,317.363
-mxu_top,setup_slack_ns,0.05479
-mxu_top,synth_cells,10222
+mxu_top,power_mw,314.437
+mxu_top,setup_slack_ns,0.066902
+mxu_top,synth_cells,10201
 mxu_top,timed_endpoints,23507
-mxu_top,wire_length_um,518767
+mxu_top,wire_length_um,519761

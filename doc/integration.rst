@@ -66,12 +66,14 @@ Notes on the views:
 - ``make handoff`` reads the whole set back in a plain timer session for each
   level, mode and corner, without the sign-off installation, the top linked
   to the partition's hand-off LEF and Liberty. A read warning other than the
-  kit Liberty's own fails it. In run 07 every file read cleanly, and the
+  kit Liberty's own fails it. In run 10 every file read cleanly, and the
   levels timed from the set alone gave the slacks below (ps), against the
-  sign-off run's. Setup at SS and hold at SS agree to 0.1 ps. At FF and TT
-  the set's figures lie up to 2.7 ps from sign-off's, because sign-off counts
-  the budgets from the register nearest the mean arrival and the set from the
-  mean itself.
+  sign-off run's. Setup at SS agrees to 0.1 ps. Sign-off counts the budgets
+  from the register nearest the mean arrival over all corners and the set
+  from the mean itself. For ``ring_clk`` these lie 16.3 ps apart at FF, so
+  the set reads the hold of the ring's output ports 16.3 ps lower than
+  sign-off does (+1.6 ps at ``ring_out_hop[4]`` against +17.9 ps); elsewhere
+  the two differ by a few ps.
 
   .. list-table::
      :header-rows: 1
@@ -82,25 +84,25 @@ Notes on the views:
        - Hold FF
        - Hold FF, sign-off
      * - ``mxu_part``, func
-       - +67.9
-       - +30.2
-       - +11.3
-       - +11.3
+       - +84.8
+       - +29.8
+       - +11.4
+       - +10.3
      * - ``mxu_part``, shift
-       - +5,647.3
-       - +31.9
-       - +12.1
-       - +11.3
+       - +5,617.9
+       - +30.0
+       - +11.9
+       - +10.3
      * - ``mxu_top``, func
-       - +54.8
-       - +27.2
-       - +11.0
-       - +9.8
+       - +66.9
+       - +26.6
+       - +1.6
+       - +9.7
      * - ``mxu_top``, shift
-       - +54.8
-       - +33.1
-       - +12.5
-       - +9.8
+       - +108.4
+       - +36.9
+       - +1.6
+       - +9.7
 
 Outline, pins and layers
 ------------------------
@@ -450,6 +452,9 @@ None of these fails a check.
   boundary) cover it.
 - Two SRAMs lead the registers by more than the flow's 75 ps bound at SS once
   routed (81.3 and 75.5 ps). Read hold stays at +52.6 ps or more.
+- Timed from the hand-off set, the ring's output ports hold +1.6 ps at FF,
+  against +17.9 ps in sign-off, because the set counts the budgets from the
+  mean arrival (see Delivered views).
 - Five mutants of the sign-off's mutant check survive in the partition (12,
   15, 92, 98 and 105). They are argued, not proved, to be beyond reach of
   legal inputs. The top's are all caught.

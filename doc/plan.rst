@@ -1086,6 +1086,12 @@ The block, eight partitions and the top, held 39,629 delay cells in release
   core flops in the chains, and the testbench drives ring accesses with
   ``scan_mode`` high, which a clock switch on ``scan_mode`` alone would break.
   This release keeps the ring chain as it was.
+- Ring inputs. The ``ring_in_*`` ports have a minimum input delay of 0, and
+  their registers must see the data 300 ps after the clock at the earliest,
+  about four delay cells a bit. The ring's port registers could lead the
+  mean by up to 500 ps under the sign-off's bound for ``ring_clk``, but the
+  ring's clock reaches the centre at the end of a 450 um trunk, so no earlier
+  tap lies near them; they keep their delay cells.
 - The top's other functional delay cells. 322 delay paths between ring flops
   of one edge, most of them the hold loops of the enabled transfer word and
   address registers, which meet the same 300 ps uncertainty. 175 delay the

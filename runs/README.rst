@@ -165,6 +165,17 @@ and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
      - 0
      - 140,619 die
      - ``09_hold_recovery.rst``
+   * - 10
+     - both
+     - release 1.1 from a clean checkout with the release bars, SIGNOFF PASS;
+       hand-off set built and read back
+     - +84.8, +66.9
+     - 0
+     - +10.3, +9.7 (FF)
+     - as run 09
+     - 0
+     - as run 09
+     - ``10_release.rst``
    * - mutants
      - both
      - function checks

@@ -26,8 +26,11 @@ reset, flat timing, IR split) and gave SIGNOFF PASS for the partition (28
 checks) and the top (29 checks, DRC, LVS and the levels check among them) in
 60 minutes ([runs/09_hold_recovery.rst](runs/09_hold_recovery.rst)).
 `signoff/pending` is empty. The release run, `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of the release
-commit, is recorded as run 10.
+SIGNOFF_FLAGS=--release` and then `make handoff` from a clean clone of the
+release commit 0dee1f3, gave SIGNOFF PASS at both levels under the release
+bars (29 and 30 checks), every figure equal to run 09's, and the hand-off set
+in 74.3 minutes ([runs/10_release.rst](runs/10_release.rst)). Later commits
+change only the documents and the run records.
 
 Release 1.1 recovers most of the hold repair of release 1.0. The partition's
 SRAMs are clocked ahead of its registers, its inputs take a minimum input
@@ -48,7 +51,7 @@ A release is identified by its commit, named here and in its run record.
 | Release | Commit | Run | What changed |
 | --- | --- | --- | --- |
 | 1.0 | 1ce5f47 | [08](runs/08_release.rst) | first signed-off release: both levels, both modes, hand-off set and integration notes |
-| 1.1 | recorded in run 10 | [09](runs/09_hold_recovery.rst), 10 | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels |
+| 1.1 | 0dee1f3 | [09](runs/09_hold_recovery.rst), [10](runs/10_release.rst) | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels; RTL and testbench unchanged |
 
 Release 1.1 holds the RTL and its testbench (unchanged from 1.0), the
 constraints of both modes, the flow to GDS, the sign-off configurations, the
@@ -100,7 +103,9 @@ flow's 75 ps bound at SS once routed (81.3 and 75.5 ps), with read hold at
 +52.6 ps or more; the partition's 5 ps minimum input delay is not met at the
 top's drivers on these layouts (-2.8 ps at FF on `pr_rd`), which the top's
 timing against the partition's views and flat hold (+18.8 ps at the boundary)
-cover; the top keeps delay cells on partition outputs into the south channel
+cover; the hand-off set reads the ring's output hold at FF as +1.6 ps against
+sign-off's +17.9 ps, since it counts from the mean arrival; the top keeps
+delay cells on partition outputs into the south channel
 stages that the routed timing shows with over 60 ps of hold; five mutants
 survive in the partition, argued unreachable
 ([runs/mutants.rst](runs/mutants.rst)); and the weight stream's beat order is

@@ -363,9 +363,10 @@ through the ring. Data is 32 bits and unused bits read 0.
      - 0
    * - 0x1
      - STATUS
-     - read; write 1 to clear bits 3:0
+     - read; write 1 to clear bits 3:0 and 8
      - 0 wt_early, 1 wt_missing, 2 row_long, 3 group_short (all sticky);
-       4 buffer 0 loaded, 5 buffer 1 loaded, 6 compute buffer, 7 load buffer
+       4 buffer 0 loaded, 5 buffer 1 loaded, 6 compute buffer, 7 load buffer;
+       8 nonfinite (sticky)
      - 0
    * - 0x2
      - ROWS
@@ -375,8 +376,8 @@ through the ring. Data is 32 bits and unused bits read 0.
    * - 0x3
      - ID
      - read
-     - 0x4D585501
-     - 0x4D585501
+     - 0x4D585502
+     - 0x4D585502
    * - 0x4
      - SCRATCH
      - read, write
@@ -386,6 +387,15 @@ through the ring. Data is 32 bits and unused bits read 0.
 Any other address reads 0 and ignores writes. When a STATUS bit is set by an
 event in the same cycle as a write clears it, the bit is set. ROWS counts a
 row one edge after its last result beat is taken.
+
+STATUS.nonfinite is set one edge after a result beat is taken if either FP32
+value of that beat has an exponent field of 255 (an infinity or a NaN), at the
+same edge at which ROWS would count a row. A beat that waits on the port with
+``res_ready`` low sets nothing until it is taken. The bit tells software that
+a row produced an infinity or a NaN without the row being read.
+
+The table gives release 1.2. Release 1.1 differs only in two places: its ID
+reads 0x4D585501, and STATUS bit 8 always reads 0 and ignores writes.
 
 Short groups
 ------------

@@ -301,6 +301,9 @@ PICTURES := $(PART)/mxu_part.png
 # TOP
 -include flow/mxu_top/rules.mk
 
+# RELEASE 1.2
+include eco/rules.mk
+
 # CHECKS
 include tests/checks.mk
 include tests/targets.mk

@@ -43,7 +43,7 @@ def main():
 
     job = Path(args.job).read_text()
     job = job.replace("@TOP@", args.top)
-    job = job.replace("@LIBERTY@", ", ".join(f"'{path}'" for path in args.liberty))
+    job = job.replace("@LIBERTY@", ", ".join(f"'{Path(path).resolve()}'" for path in args.liberty))
     job = job.replace("@CLOCKS@", ", ".join(f"'{clock}'" for clock in args.clock))
     job = job.replace("@BUDGET@", str(args.budget))
     job = job.replace("@THREADS@", str(args.threads))

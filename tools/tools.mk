@@ -36,8 +36,9 @@ endef
 
 # EQUIVALENCE, eqcheck
 # equivalence_inputs TOP, SOURCES, NETLIST, STAGES, FOLDER, OUTPUTS TO REMOVE,
-# CLOCKS. The reference is the RTL as gatesyn reads it, without the outputs
-# named, which are also taken off a copy of the netlist.
+# CLOCKS, JOB TEMPLATE (default equivalence_job.yaml). The reference is the
+# RTL as gatesyn reads it, without the outputs named, which are also taken
+# off a copy of the netlist.
 define equivalence_inputs
 @rm -rf $(5)
 @mkdir -p $(5)/inputs
@@ -46,7 +47,7 @@ define equivalence_inputs
   -o $(5)/inputs/reference.v $(2) > $(5)/reference.log 2>&1 \
   || { tail -n 30 $(5)/reference.log; exit 1; }
 @python3 tools/equivalence_inputs.py --top $(1) --netlist $(3) --stages $(4) \
-  --job tools/equivalence_job.yaml --folder $(5) $(foreach port,$(6),--remove-port $(port)) \
+  --job $(or $(8),tools/equivalence_job.yaml) --folder $(5) $(foreach port,$(6),--remove-port $(port)) \
   --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) $(foreach clock,$(7),--clock $(clock)) --threads $(FLOW_THREADS)
 endef
 

@@ -299,6 +299,16 @@ $(PART)/mxu_part.png: $(PART)/picture.stamp
 PICTURES := $(PART)/mxu_part.png
 
 # TOP
+# Release 1.2 signs off the top that the ECO made from release 1.1's routed
+# top. The checks and the hand-off read SIGNED_TOP, and the sign-off run of
+# each level has its configuration's name.
+TOP := $(BUILD)/mxu_top
+TOP_ECO := $(BUILD)/mxu_top_eco
+SIGNED_TOP := $(TOP_ECO)
+SIGNOFF_RUN_mxu_part := mxu_part
+SIGNOFF_RUN_mxu_top := mxu_top_eco
+SIGNED_TOP_SYNTH = $(ECO_SYNTH)/synth.v
+
 -include flow/mxu_top/rules.mk
 
 # RELEASE 1.2

@@ -22,17 +22,16 @@ $(ECO_SOURCES)/applied: $(ECO)/sources.stamp
 eco-sources: $(ECO_SOURCES)/applied
 
 # Function checks of the changed top: its design, the patched testbench, coverage and mutants.
-function-top-eco: $(ECO_SOURCES)/applied
+function-eco: $(ECO_SOURCES)/applied
 	signoff run signoff/mxu_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top_eco.function
 
-.PHONY: eco-sources function-top-eco
+.PHONY: eco-sources function-eco
 
 # THE CHANGED TOP
 # A script on release 1.1's routed top: the new cells, their places, clock
 # branches and scan links, and their routes (6_1_change), repair on extracted
 # wires (6_2_repair), and fill (final).
-TOP_ECO := $(BUILD)/mxu_top_eco
 ECO_SETTINGS = $(TOP_SETTINGS)
 export RELEASE_RESULTS = $(TOP)
 
@@ -60,9 +59,9 @@ $(TOP_ECO)/final.odb: $(TOP_ECO)/finish.stamp
 	$(call layout_stage,mxu_top,flow/eco/finish.tcl,$(TOP_ECO),final)
 
 eco-repair: $(TOP_ECO)/6_2_repair.odb
-eco-top: $(TOP_ECO)/final.odb
+eco-final: $(TOP_ECO)/final.odb
 
-.PHONY: eco-repair eco-top
+.PHONY: eco-repair eco-final
 
 # SYNTHESIS OF THE PATCHED RTL
 # The changed top's own netlist is not made from it: it is the reference that
@@ -77,7 +76,7 @@ $(ECO_SYNTH)/synth.v: private MACRO_LEFS := $(MACRO_LEFS) $(PART_LEF)
 $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
 	$(call synthesize,mxu_top,$(ECO_TOP_RTL),constraints/mxu_top.sdc,$(ECO_SYNTH))
 
-synth-top-eco: $(ECO_SYNTH)/synth.v
+synth-eco: $(ECO_SYNTH)/synth.v
 
 # GDS OF THE CHANGED TOP
 $(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.odb $(PART)/final.gds FORCE
@@ -87,6 +86,51 @@ $(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.odb $(PART)/final.gds FORCE
 $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.stamp
 	$(call merge_block_gds,$(TOP_ECO)/final.def,$@,$(MACRO_LEFS) $(PART_LEF),$(PART)/final.gds)
 
-gds-top-eco: $(TOP_ECO)/final.gds
+gds-eco: $(TOP_ECO)/final.gds
 
-.PHONY: synth-top-eco gds-top-eco
+.PHONY: synth-eco gds-eco
+
+# EQUIVALENCE
+# The changed top's netlist against the patched RTL, with the partitions and
+# SRAMs compared at their pins, scan held off and the scan outputs taken off
+# both sides.
+ECO_EQUIVALENCE := $(ECO)/equivalence
+
+$(ECO)/equivalence.stamp: $(TOP_ECO)/final.odb $(ECO_SYNTH)/synth.v FORCE
+	$(call content_stamp,$(TOP_ECO)/final.v $(ECO_TOP_RTL) $(PART_LIBERTY) tools/equivalence_job_top.yaml \
+	  tools/equivalence_inputs.py,$(CELL_LIBERTY) $(MACRO_LIBERTY) $(EQUIVALENCE_VERSION))
+
+$(ECO_EQUIVALENCE)/passed: private MACRO_LIBERTY := $(MACRO_LIBERTY) $(PART_LIBERTY)
+$(ECO_EQUIVALENCE)/passed: $(ECO)/equivalence.stamp
+	$(call equivalence_inputs,mxu_top,$(ECO_TOP_RTL),$(TOP_ECO)/final.v,$(ECO_SYNTH)/synth_stages,$(ECO_EQUIVALENCE),scan_out,clk ring_clk,tools/equivalence_job_top.yaml)
+	$(call equivalence_check,$(ECO_EQUIVALENCE))
+	@touch $@
+
+equivalence-eco: $(ECO_EQUIVALENCE)/passed
+
+.PHONY: equivalence-eco
+
+# The bad input is release 1.1's routed netlist, without the change. The
+# proof against the patched RTL must fail on it.
+equivalence-eco-bad-input: private MACRO_LIBERTY := $(MACRO_LIBERTY) $(PART_LIBERTY)
+equivalence-eco-bad-input: $(ECO_SYNTH)/synth.v $(TOP)/final.odb
+	$(call equivalence_inputs,mxu_top,$(ECO_TOP_RTL),$(TOP)/final.v,$(ECO_SYNTH)/synth_stages,$(ECO)/equivalence_bad_input,scan_out,clk ring_clk,tools/equivalence_job_top.yaml)
+	@! $(MAKE) --no-print-directory equivalence-eco-check FOLDER=$(ECO)/equivalence_bad_input \
+	  || { echo "the netlist without the change passed"; exit 1; }
+	@echo "bad input caught"
+
+equivalence-eco-check:
+	$(call equivalence_check,$(FOLDER))
+
+.PHONY: equivalence-eco-bad-input equivalence-eco-check
+
+# FOUR-STATE RESET OF THE PATCHED RTL
+# The reset testbench on the patched copy: STATUS, bit 8 included, must be
+# known and 0 after reset.
+reset-x-eco: $(ECO_SOURCES)/applied
+	@mkdir -p $(RESET_X)
+	@sed 's#^\(-y \)\?rtl#\1$(ECO_SOURCES)/rtl#' tests/reset_x/rtl.f > $(RESET_X)/eco_rtl.f
+	$(call simulate,$(RESET_X)/eco_rtl.f,reset_x_tb,$(RESET_X)/eco_rtl,)
+	$(call reset_x_passed,$(RESET_X)/eco_rtl)
+
+.PHONY: reset-x-eco

@@ -53,18 +53,23 @@ test: model-check unit-scale-store ir-split-bad-inputs function-part function-to
 .PHONY: model-check unit-scale-store function-part function-top early-part early-top test
 
 # SIGN-OFF
-# Every level from the checkout to GDS, the sign-off command on each, the
-# partition first because the top's levels check reads its run, and the
+# Every level from the checkout to GDS, release 1.2's change on release 1.1's
+# routed top, the sign-off command on the partition and on the changed top,
+# the partition first because the top's levels check reads its run, and the
 # project's own scripts. It runs outside CI; its failures are the next work.
 # A release runs it with SIGNOFF_FLAGS=--release, under which nothing may be
 # open.
 SIGNOFF_FLAGS ?=
-signoff: gds-part views-part gds-top timing-part timing-top sram-paths check-part check-top check-top-routed \
-  scan-shift-part scan-shift-top reset-x reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
-  part-input-arrivals port-clock-paths
+signoff: gds-part views-part gds-eco timing-top sram-paths check-part check-top check-top-routed \
+  scan-shift-part scan-shift-top reset-x reset-x-eco synth-eco reset-x-netlist reset-x-layout flat-timing \
+  delay-cells-part delay-cells-top part-input-arrivals port-clock-paths equivalence-eco
 	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-split
 	$(MAKE) --no-print-directory hold-cells
 
-.PHONY: signoff
+# Release 1.1's routed top under its own configuration.
+signoff-top-1.1: gds-part views-part gds-top
+	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff signoff-top-1.1

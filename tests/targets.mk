@@ -3,34 +3,34 @@
 # scan chains and broadcast stages, on the placed top (check-top) and on the
 # routed top (check-top-routed). check-top reads the layout as it stands and
 # never starts a flow stage, and a missing file fails it.
-TOP_DIR := $(BUILD)/mxu_top
+TOP_DIR := $(TOP)
 TARGET_REPORTS := $(BUILD)/checks/top_targets
 PART_VT_DEF = $(firstword $(wildcard $(PART)/final.def) $(PART)/3_2_detail.def)
-TOP_TARGET_INPUTS = --chains $(TOP_DIR)/scan_chains.tsv --part-def $(PART_VT_DEF) \
+TOP_TARGET_INPUTS = --part-def $(PART_VT_DEF) \
   --setup flow/mxu_top/setup.tcl --outline flow/mxu_top/outline.tcl --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)
 
-# top_targets STAGE, REPORT, OTHER OPTIONS
+# top_targets FOLDER, STAGE, REPORT, OTHER OPTIONS
 define top_targets
 @mkdir -p $(TARGET_REPORTS)
-@python3 scripts/check_top_targets.py --def $(TOP_DIR)/$(1).def --netlist $(TOP_DIR)/$(1).v $(TOP_TARGET_INPUTS) \
-  $(3) > $(2).part || { cat $(2).part; exit 1; }
-@mv $(2).part $(2)
-@echo "top targets of $(1): $$(tail -n 1 $(2))"
+@python3 scripts/check_top_targets.py --def $(1)/$(2).def --netlist $(1)/$(2).v --chains $(1)/scan_chains.tsv \
+  $(TOP_TARGET_INPUTS) $(4) > $(3).part || { cat $(3).part; exit 1; }
+@mv $(3).part $(3)
+@echo "top targets of $(1)/$(2): $$(tail -n 1 $(3))"
 endef
 
 check-top:
-	$(call top_targets,3_2_detail,$(TARGET_REPORTS)/3_2_detail.txt,)
+	$(call top_targets,$(TOP_DIR),3_2_detail,$(TARGET_REPORTS)/3_2_detail.txt,)
 
-# The routed top, which the sign-off recipe builds first.
-check-top-routed: $(TOP_DIR)/final.odb
-	$(call top_targets,final,$(TARGET_REPORTS)/final.txt,--routed)
+# The routed top that is signed off, which the sign-off recipe builds first.
+check-top-routed: $(SIGNED_TOP)/final.odb
+	$(call top_targets,$(SIGNED_TOP),final,$(TARGET_REPORTS)/final.txt,--routed)
 
 # Each bad input is a copy of the placed top's files with one target broken,
 # and the check of that target must fail on it.
 check-top-bad-inputs:
 	@mkdir -p $(TARGET_REPORTS)
 	@python3 scripts/check_top_targets.py --def $(TOP_DIR)/3_2_detail.def --netlist $(TOP_DIR)/3_2_detail.v \
-	  $(TOP_TARGET_INPUTS) --bad-inputs $(TARGET_REPORTS)/bad_inputs > $(TARGET_REPORTS)/bad_inputs.txt \
+	  --chains $(TOP_DIR)/scan_chains.tsv $(TOP_TARGET_INPUTS) --bad-inputs $(TARGET_REPORTS)/bad_inputs > $(TARGET_REPORTS)/bad_inputs.txt \
 	  || { cat $(TARGET_REPORTS)/bad_inputs.txt; exit 1; }
 	@tail -n 1 $(TARGET_REPORTS)/bad_inputs.txt
 
@@ -43,7 +43,7 @@ RESET_X := $(BUILD)/checks/reset_x
 SIMULATION_THREADS := 2
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 NETLIST_MODELS := $(RESET_X)/cells/asap7sc7p5t_L.v $(RESET_X)/cells/asap7sc7p5t_SL.v
-TOP_LAYOUT_NETLIST = $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/3_2_detail.v)
+TOP_LAYOUT_NETLIST = $(firstword $(wildcard $(SIGNED_TOP)/final.v) $(TOP_DIR)/3_2_detail.v)
 
 # reset_x_passed WORK FOLDER
 define reset_x_passed
@@ -65,7 +65,7 @@ $(RESET_X)/cells/asap7sc7p5t_%.v: $(KIT_MODELS)
 
 reset-x-netlist: $(NETLIST_MODELS)
 	$(call simulate,tests/reset_x/netlist.f,reset_x_tb,$(RESET_X)/netlist,$(NETLIST_SIMULATION) \
-	  $(TOP_DIR)/synth.v $(PART)/synth.v $(NETLIST_MODELS))
+	  $(SIGNED_TOP_SYNTH) $(PART)/synth.v $(NETLIST_MODELS))
 	$(call reset_x_passed,$(RESET_X)/netlist)
 
 reset-x-layout: $(NETLIST_MODELS)
@@ -98,7 +98,7 @@ IR_RAIL_LIMIT := 3.0
 
 ir-split:
 	python3 scripts/ir_split.py --block $(SIGNOFF_OUT)/mxu_part/report.json \
-	  --top $(SIGNOFF_OUT)/mxu_top/report.json --limit $(IR_RAIL_LIMIT)
+	  --top $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json --limit $(IR_RAIL_LIMIT)
 
 # A rail over the limit and a drop that cannot be read must both fail.
 ir-split-bad-inputs:

@@ -1,4 +1,3 @@
-TOP := $(BUILD)/mxu_top
 
 # SYNTHESIS
 # The partitions are library cells of their slow view. The SRAMs' views are
@@ -93,12 +92,12 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	$(call merge_block_gds,$(TOP)/final.def,$@,$(MACRO_LEFS) $(PART_LEF),$(PART)/final.gds)
 
 # TIMING ON THE ROUTED TOP
-$(TOP)/final_timing_%.txt: export SIGNOFF_MODE = $*
-$(TOP)/final_timing_%.txt: $(TOP)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(TOP_LAYOUT_COMMON)
-	$(call layout_stage,mxu_top,flow/lib/final_timing.tcl,$(TOP),final_timing_$*)
+$(SIGNED_TOP)/final_timing_%.txt: export SIGNOFF_MODE = $*
+$(SIGNED_TOP)/final_timing_%.txt: $(SIGNED_TOP)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(TOP_LAYOUT_COMMON)
+	$(call layout_stage,mxu_top,flow/lib/final_timing.tcl,$(SIGNED_TOP),final_timing_$*)
 	@head -n 7 $@
 
-timing-top: $(TOP)/final_timing_func.txt $(TOP)/final_timing_shift.txt
+timing-top: $(SIGNED_TOP)/final_timing_func.txt $(SIGNED_TOP)/final_timing_shift.txt
 
 # FLAT TIMING
 # Each level's parasitics from the router's extraction, and both levels
@@ -106,16 +105,16 @@ timing-top: $(TOP)/final_timing_func.txt $(TOP)/final_timing_shift.txt
 $(PART)/final.spef: $(PART)/final.odb flow/lib/parasitics.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,mxu_part,flow/lib/parasitics.tcl,$(PART),final_spef)
 
-$(TOP)/final.spef: $(TOP)/final.odb flow/lib/parasitics.tcl $(TOP_LAYOUT_COMMON)
-	$(call layout_stage,mxu_top,flow/lib/parasitics.tcl,$(TOP),final_spef)
+$(SIGNED_TOP)/final.spef: $(SIGNED_TOP)/final.odb flow/lib/parasitics.tcl $(TOP_LAYOUT_COMMON)
+	$(call layout_stage,mxu_top,flow/lib/parasitics.tcl,$(SIGNED_TOP),final_spef)
 
-FLAT_INPUTS := $(TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc constraints/sram_derates.sdc scripts/flat_timing.tcl
+FLAT_INPUTS := $(SIGNED_TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc constraints/sram_derates.sdc scripts/flat_timing.tcl
 
 $(BUILD)/flat_timing_%.txt: $(FLAT_INPUTS)
 	@echo "flat timing in $* in $@"
 	@FLAT_MODE=$* FLAT_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
-	  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
-	  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
+	  FLAT_TOP_NETLIST=$(SIGNED_TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
+	  FLAT_TOP_SPEF=$(SIGNED_TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $(BUILD)/flat_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/flat_timing_$*.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
@@ -132,18 +131,18 @@ flat-timing: $(BUILD)/flat_timing.txt
 # in the functional mode at SS and FF on the routed top.
 PORT_CLOCK_GATES = $(shell sed -n 's/^set port_clock_gates {\(.*\)}.*/\1/p' flow/mxu_top/setup.tcl)
 
-$(TOP)/port_clock_paths.txt: $(TOP)/final.spef scripts/port_clock_paths.tcl constraints/mxu_top.sdc flow/mxu_top/setup.tcl
+$(SIGNED_TOP)/port_clock_paths.txt: $(SIGNED_TOP)/final.spef scripts/port_clock_paths.tcl constraints/mxu_top.sdc flow/mxu_top/setup.tcl
 	@rm -f $@.part
 	@test -n "$(PORT_CLOCK_GATES)" || { echo "no port_clock_gates in flow/mxu_top/setup.tcl"; exit 1; }
 	@for corner in slow fast; do \
 	  PORT_MODE=func PORT_CORNER=$$corner PORT_GATES="$(PORT_CLOCK_GATES)" PORT_REPORT=$@.part \
-	  PORT_NETLIST=$(TOP)/final.v PORT_SPEF=$(TOP)/final.spef PORT_PART_LIBERTY=$(PART_VIEWS)/mxu_part_$$corner.lib \
-	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/port_clock_paths.tcl > $(TOP)/port_clock_paths_$$corner.log 2>&1 \
-	  || { tail -n 20 $(TOP)/port_clock_paths_$$corner.log; rm -f $@.part; exit 1; }; done
+	  PORT_NETLIST=$(SIGNED_TOP)/final.v PORT_SPEF=$(SIGNED_TOP)/final.spef PORT_PART_LIBERTY=$(PART_VIEWS)/mxu_part_$$corner.lib \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/port_clock_paths.tcl > $(SIGNED_TOP)/port_clock_paths_$$corner.log 2>&1 \
+	  || { tail -n 20 $(SIGNED_TOP)/port_clock_paths_$$corner.log; rm -f $@.part; exit 1; }; done
 	@mv $@.part $@
 	@cat $@
 
-port-clock-paths: $(TOP)/port_clock_paths.txt
+port-clock-paths: $(SIGNED_TOP)/port_clock_paths.txt
 
 # PARTITION INPUT ARRIVALS
 # The earliest change at the partitions' inputs in flat timing, against the
@@ -153,8 +152,8 @@ port-clock-paths: $(TOP)/port_clock_paths.txt
 $(BUILD)/part_input_arrivals.txt: $(FLAT_INPUTS) scripts/part_input_arrivals.tcl
 	@echo "partition input arrivals in $@"
 	@ARRIVAL_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
-	  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
-	  FLAT_TOP_SPEF=$(TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
+	  FLAT_TOP_NETLIST=$(SIGNED_TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
+	  FLAT_TOP_SPEF=$(SIGNED_TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/part_input_arrivals.tcl > $(BUILD)/part_input_arrivals.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/part_input_arrivals.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
@@ -167,11 +166,11 @@ part-input-arrivals: $(BUILD)/part_input_arrivals.txt
 # corner, each from a session of its own, with the partitions' views of the
 # same corner. The constraints leave out the port driving cell and the
 # derates, as the partition's do.
-TOP_VIEWS := $(TOP)/views
+TOP_VIEWS := $(SIGNED_TOP)/views
 TOP_LEF := $(TOP_VIEWS)/mxu_top.lef
 
-$(TOP_VIEWS)/views.stamp: $(TOP)/final.odb $(PART_LIBERTY) FORCE
-	$(call content_stamp,$(TOP)/final.def constraints/mxu_top.sdc flow/lib/block_views.tcl \
+$(TOP_VIEWS)/views.stamp: $(SIGNED_TOP)/final.odb $(PART_LIBERTY) FORCE
+	$(call content_stamp,$(SIGNED_TOP)/final.def constraints/mxu_top.sdc flow/lib/block_views.tcl \
 	  $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib),$(TOP_SETTINGS) $(LAYOUT_VERSION))
 
 $(TOP_VIEWS)/mxu_top.sdc: $(TOP_VIEWS)/views.stamp
@@ -180,7 +179,7 @@ $(TOP_VIEWS)/mxu_top.sdc: $(TOP_VIEWS)/views.stamp
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_NAME = mxu_top_$*
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_CELL = mxu_top
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_LIBERTY = $(CORNER_LIBERTY_$*) $(MACRO_LIBERTY) $(PART_VIEWS)/mxu_part_$*.lib
-$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_ODB = $(TOP)/final.odb
+$(TOP_VIEWS)/mxu_top_%.lib: export VIEW_ODB = $(SIGNED_TOP)/final.odb
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_ROUTED = 1
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_SDC = $(TOP_VIEWS)/mxu_top.sdc
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_LIB = $@
@@ -197,13 +196,13 @@ views-top: $(TOP_LEF) $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mxu_top_$(co
 # Hold repair's delay cells on the routed top, by what they delay: inputs
 # from one interface's ports, the ring's or the core's scan links, other
 # functional paths, or more than one of these.
-$(TOP)/delay_cells.txt: $(TOP)/final.odb scripts/delay_cells.py
-	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
+$(SIGNED_TOP)/delay_cells.txt: $(SIGNED_TOP)/final.odb scripts/delay_cells.py
+	@python3 scripts/delay_cells.py --netlist $(SIGNED_TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
 	  > $@.part || { cat $@.part; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
 
-delay-cells-top: $(TOP)/delay_cells.txt
+delay-cells-top: $(SIGNED_TOP)/delay_cells.txt
 
 # After the sign-off run, each level's classes with their power from
 # sign-off's power report, as a share of the level's logic power (an
@@ -215,8 +214,8 @@ hold-cells:
 	@python3 scripts/delay_cells.py --netlist $(PART)/final.v --top mxu_part --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --power $(SIGNOFF_OUT)/mxu_part/power/instances.tsv > $(HOLD_CELLS)/mxu_part.txt \
 	  || { cat $(HOLD_CELLS)/mxu_part.txt; exit 1; }
-	@python3 scripts/delay_cells.py --netlist $(TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
-	  --power $(SIGNOFF_OUT)/mxu_top/power/instances.tsv > $(HOLD_CELLS)/mxu_top.txt \
+	@python3 scripts/delay_cells.py --netlist $(SIGNED_TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
+	  --power $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/power/instances.tsv > $(HOLD_CELLS)/mxu_top.txt \
 	  || { cat $(HOLD_CELLS)/mxu_top.txt; exit 1; }
 	@cat $(HOLD_CELLS)/mxu_part.txt $(HOLD_CELLS)/mxu_top.txt
 	@part=$$(awk '$$1 == "total" {print $$2}' $(HOLD_CELLS)/mxu_part.txt); \
@@ -246,7 +245,7 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 define handoff_arrival
 @mkdir -p $(HANDOFF_WORK)
 @ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$(call handoff_mode,$*) ARRIVAL_NETLIST=$(2) ARRIVAL_LIBERTY="$(3)" \
-  ARRIVAL_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(call handoff_corner,$*)).spef \
+  ARRIVAL_SPEF=$(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1))/parasitics/$(SPEF_$(call handoff_corner,$*)).spef \
   ARRIVAL_SDC=constraints/$(1).sdc ARRIVAL_REPORT=$@.part \
   sta -no_splash -exit -threads $(FLOW_THREADS) scripts/clock_arrival.tcl > $(HANDOFF_WORK)/$(1)_$*_arrival.log 2>&1 \
   || { tail -n 20 $(HANDOFF_WORK)/$(1)_$*_arrival.log; rm -f $@.part; exit 1; }
@@ -260,9 +259,9 @@ $(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb constraints/mxu_part.sdc c
   scripts/clock_arrival.tcl $(SIGNOFF_OUT)/mxu_part/report.json
 	$(call handoff_arrival,mxu_part,$(PART)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY))
 
-$(HANDOFF_WORK)/mxu_top_%.arrival: $(TOP)/final.odb constraints/mxu_top.sdc scripts/clock_arrival.tcl \
-  $(SIGNOFF_OUT)/mxu_top/report.json $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
-	$(call handoff_arrival,mxu_top,$(TOP)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
+$(HANDOFF_WORK)/mxu_top_%.arrival: $(SIGNED_TOP)/final.odb constraints/mxu_top.sdc scripts/clock_arrival.tcl \
+  $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
+	$(call handoff_arrival,mxu_top,$(SIGNED_TOP)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
 	  $(PART_VIEWS)/mxu_part_$(call handoff_corner,$*).lib)
 
 $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.arrival scripts/handoff_sdc.py
@@ -276,9 +275,9 @@ define handoff_level
 @cp $(3) $(HANDOFF)/$(1)/$(1).lef
 @$(foreach corner,$(VIEW_CORNERS),cp $(4)/$(1)_$(corner).lib $(HANDOFF)/$(1)/;) true
 @cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-@$(foreach corner,$(VIEW_CORNERS),test -s $(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(corner)).spef \
-  || { echo "no $(corner) parasitics of $(1) in $(SIGNOFF_OUT)/$(1): run make signoff first"; exit 1; }; \
-  cp $(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;) true
+@$(foreach corner,$(VIEW_CORNERS),test -s $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1))/parasitics/$(SPEF_$(corner)).spef \
+  || { echo "no $(corner) parasitics of $(1) in $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1)): run make signoff first"; exit 1; }; \
+  cp $(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1))/parasitics/$(SPEF_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;) true
 @cp $(filter $(HANDOFF_WORK)/$(1)_%,$(HANDOFF_SDC)) $(HANDOFF)/$(1)/
 endef
 
@@ -290,7 +289,7 @@ HANDOFF_READ := $(BUILD)/handoff_read
 handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF) $(HANDOFF_READ)
 	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
-	$(call handoff_level,mxu_top,$(TOP),$(TOP_LEF),$(TOP_VIEWS))
+	$(call handoff_level,mxu_top,$(SIGNED_TOP),$(TOP_LEF),$(TOP_VIEWS))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
 	@mkdir -p $(HANDOFF_READ)
@@ -313,9 +312,9 @@ handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
 # the floorplan.
 signoff/mxu_top.power.toml: $(TOP)/2_floorplan.odb
 	@{ echo "# Generated by 'make power-sources-top' from the top's floorplan; do not edit."; \
-	  echo "[power]"; cat $(TOP)/power_sources.toml; } > $@.part
+	  echo "[power]"; cat $(SIGNED_TOP)/power_sources.toml; } > $@.part
 	@grep -q '^sources.VDD = \[\["M9"' $@.part && grep -q '^sources.VSS = \[\["M9"' $@.part \
-	  || { echo "no feed points on M9 in $(TOP)/power_sources.toml"; rm -f $@.part; exit 1; }
+	  || { echo "no feed points on M9 in $(SIGNED_TOP)/power_sources.toml"; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
 power-sources-top: signoff/mxu_top.power.toml
@@ -334,23 +333,23 @@ gds-top: $(TOP)/final.gds
 # SCAN SHIFT
 # The partitions stand as their ports alone: their own chains are shifted
 # in the partition's run.
-$(TOP)/scan_shift.passed: $(TOP)/final.odb $(PART)/final.odb scripts/scan_shift.py $(SHIFT_MODELS)
-	$(call scan_shift,mxu_top,$(TOP)/final.v,$(TOP)/scan_chains.tsv,$(TOP)/scan_shift,--block mxu_part $(PART)/final.v)
+$(SIGNED_TOP)/scan_shift.passed: $(SIGNED_TOP)/final.odb $(PART)/final.odb scripts/scan_shift.py $(SHIFT_MODELS)
+	$(call scan_shift,mxu_top,$(SIGNED_TOP)/final.v,$(SIGNED_TOP)/scan_chains.tsv,$(SIGNED_TOP)/scan_shift,--block mxu_part $(PART)/final.v)
 	@touch $@
 
-scan-shift-top: $(TOP)/scan_shift.passed
+scan-shift-top: $(SIGNED_TOP)/scan_shift.passed
 
 # PICTURE
-$(TOP)/picture.stamp: $(TOP)/final.odb FORCE
-	$(call content_stamp,$(TOP)/final.def flow/mxu_top/picture.tcl,)
+$(SIGNED_TOP)/picture.stamp: $(SIGNED_TOP)/final.odb FORCE
+	$(call content_stamp,$(SIGNED_TOP)/final.def flow/mxu_top/picture.tcl,)
 
-$(TOP)/mxu_top.png: $(TOP)/picture.stamp
+$(SIGNED_TOP)/mxu_top.png: $(SIGNED_TOP)/picture.stamp
 	@echo "picture of mxu_top in $@"
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SIGNED_TOP)/final.def PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(PART_LEF)" \
 	  openroad -exit -no_splash flow/mxu_top/picture.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-PICTURES += $(TOP)/mxu_top.png
+PICTURES += $(SIGNED_TOP)/mxu_top.png
 ALL_TARGETS += place-top gds-top timing-top
 
 clean-top:

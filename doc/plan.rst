@@ -916,6 +916,12 @@ and its hold exception, 676 endpoints in func and 216 in shift. A timing run of
 the routed top of run 07 with ``scan_en`` free counts those 263 endpoints from
 ``clk`` to ``ring_clk`` again.
 
+Release 1.2's ``nonfinite`` register is one more end of the ring-to-core
+crossing, under its max delay and its hold exception in both modes. Sign-off
+counts 436 excepted endpoints on the changed top, four more than on release
+1.1's. The exceptions name the two clocks, not endpoints, so the constraints
+did not change.
+
 Vt mix
 ~~~~~~
 
@@ -1152,6 +1158,85 @@ at about 141,000.
 At 8 columns, the most that the plan accepts, the partition is still the
 nearest it can come to 26,000 cells, so ``COLUMNS`` stays at 8 and the block
 gives 64 results a row. No logic was added to reach a size.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds STATUS bit 8 (``nonfinite``) and reads ID as 0x4D585502. It is
+made as an ECO on release 1.1's routed top. The partition, the top's ports,
+pins, outline, placement and clock tree stay as they are, and only cells and
+wires are added. The RTL change is ``eco/rtl.patch``.
+
+The flag must not load ``res_ready``, which drives only the port register and
+its registered copy. It is therefore formed one edge late, from the port
+register and the registered handshake, the way ROWS is counted:
+
+- ``held_nonfinite`` (new flop in ``u_result_port``, on ``clk``) takes at each
+  edge whether the beat on the port has an exponent field of 255 in bits 62:55
+  or 30:23. After the edge that takes a beat it holds that beat's test.
+- ``nonfinite_taken = offered & ready_seen & held_nonfinite`` is high in the
+  cycle after a beat was taken, the cycle in which ``row_done`` is high for a
+  row's last beat.
+- ``nonfinite`` (new flop in ``u_registers``) is
+  ``reset ? 0 : (nonfinite & ~clear) | nonfinite_taken``, where ``clear`` is a
+  ring write of STATUS with bit 8 set. A set in the clearing cycle wins.
+- The read data register takes ``nonfinite`` as bit 8 of a STATUS read, and
+  bits 1:0 of an ID read become 10.
+
+Every flop of the layout has only QN, so each register's own net carries its
+complement, and the logic is written for that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - 4 OR4x1, 1 OAI22x1
+     - exponent test on the port register's QN nets, into ``held_nonfinite``
+   * - 1 NOR3x1
+     - ``nonfinite_taken`` from the three flops' complements
+   * - 1 AO21x1, 1 AND3x1
+     - not-reset (the synchroniser's second stage, or scan shifting) and the
+       access strobe, rebuilt from their registers
+   * - 2 AND4x1
+     - STATUS and ID address decodes from the transfer word
+   * - 1 AND4x1, 1 NOR2x1, 1 OA21x2
+     - the clear, the kept value and the next value of ``nonfinite``
+   * - 2 AND2x2, 1 AND3x1, 1 INVx1
+     - the read strobe and the read terms of bit 8 and of ID
+   * - 2 OR2x2, 1 AND2x2, 1 INVx1
+     - in front of ``read_data[8]``, ``[1]`` and ``[0]``: each old data input is
+       kept, and the new term is zero outside a read of STATUS or ID
+   * - 1 INVx1
+     - a positive copy of the reset synchroniser's second stage, which had
+       none
+   * - 2 SDFHx1
+     - the two new flops
+
+The script (``flow/eco``) finds every connection by register name, never by
+the synthesized gates' names, and takes a signal of the polarity it needs
+from the register's QN net or from the buffers and inverters behind it,
+nearest the new logic. The 24 cells go to the middle of the cells they connect
+to, found by averaging over the new cells, and each takes the nearest run of
+fillers that is wide enough. Only the fillers under a new cell are removed.
+``held_nonfinite`` takes the clock and scan enable nets of ``offered`` beside
+it, and ``nonfinite`` those of ``sticky[3]``. Each new flop joins the core
+chain of the nearest flop on ``clk`` right behind it, and takes over its
+successor's scan input with the delay cells on it, so two chains grow from
+229 to 230 flops. The 63 nets whose pins change are routed again.
+
+The router's general repair, tried first, resized 29 cells and added 62 delay
+cells for two endpoints under the margin. The script instead puts one delay
+cell in front of each endpoint under the top's 12 ps hold margin at FF and
+routes the split nets. The two scan inputs next to the new flops were the only
+such endpoints.
+
+The change's sign-off configuration compares the layout with release 1.1's
+routed top under ``[frozen]``, with the two new flops as the only allowed new
+clock sinks, and sets goals of no start cell moved, at most 20 resized, at
+most 60 added and at most 300 nets rerouted. Equivalence is proved between
+the changed netlist and the patched RTL, and the project's own checks run on
+the changed top.
 
 Checks the project writes
 -------------------------

@@ -313,6 +313,7 @@ SIGNED_TOP_SYNTH = $(ECO_SYNTH)/synth.v
 
 # RELEASE 1.2
 include eco/rules.mk
+include eco/tests.mk
 
 # CHECKS
 include tests/checks.mk

@@ -441,3 +441,152 @@ rest on the SRAMs' typical view.
      - The integration notes' section "Clocks and modes" states both leads,
        and the comments stand on their own.
      - A reading of the notes and the flow scripts.
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 adds STATUS bit 8 and a new ID as an ECO on release 1.1's routed
+top (the plan's section "Release 1.2 change"). A reviewer who had only the
+requirements, the plan and the RTL patch read the change. The layout script's
+first version was written before the review, so each finding was checked
+against it and answered there. Seventeen findings came out, of which two
+confirmed the RTL and the gate table. The figures are from run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - E1
+     - The RTL against the statement: the edge of setting, a beat held with
+       ``res_ready`` low, a set in the clearing cycle, reset, the read word
+       and the ID.
+     - note
+     - Found correct.
+     - The patched testbench's checks of the flag and the ID, and the mutants
+       of the patched RTL.
+   * - E2
+     - The gate table is right only where a register's QN net is its
+       complement.
+     - note
+     - The script reads each signal's polarity from the netlist, through the
+       buffers and inverters behind the register.
+     - The equivalence proof of the changed netlist against the patched RTL
+       (``make equivalence-eco``) and sign-off's equiv and rtl checks.
+   * - E3
+     - ``nonfinite`` takes the transfer word of the ring domain, so it is a new
+       end of the ring-to-core crossing, which the timing exceptions may not
+       cover.
+     - must fix
+     - The crossing's exceptions are written between the two clocks
+       (``set_max_delay -from [get_clocks ring_clk] -to [get_clocks clk]``
+       and the hold false path), not by endpoint, so the new flop is covered
+       with no change to the constraints. The transfer word is a qualified
+       crossing, as for the other STATUS bits.
+     - Sign-off's crossings, exceptions and constrained checks of the changed
+       top. No delay cell was added on the new flop's data input.
+   * - E4
+     - The testbench, the model and the interface document were not part of
+       the patch, and the old ID check would fail.
+     - must fix
+     - ``eco/tb.patch`` and ``eco/model.patch``, written from the patched
+       interface document alone, the cases in ``tests/cases/nonfinite``, and
+       the interface document's register table for both releases.
+     - The patched testbench in sign-off's bench, gatesim, coverage and
+       mutants checks, and in CI.
+   * - E5
+     - The new read terms assume that ``read_data`` loads only on an access
+       and has no reset.
+     - should fix
+     - ``read_data`` loads on every access and has no reset, and each term is
+       gated by the read strobe (an access that is not a write).
+     - The equivalence proof compares ``read_data[0]``, ``[1]`` and ``[8]``
+       register by register.
+   * - E6
+     - The decodes need positive copies of registers that have only QN, and
+       the result port register may be stored inverted.
+     - should fix
+     - Polarity is read from the netlist. Positive copies behind existing
+       inverters are used, and one inverter was added where none existed (the
+       reset synchroniser's second stage).
+     - The equivalence proof.
+   * - E7
+     - ``sticky[3]``'s branch might be gated, and ``nonfinite`` would then lose
+       events.
+     - should fix
+     - Both neighbours' clock nets (``clknet_leaf_26`` and ``clknet_leaf_30`` of
+       the centre tap) trace back through buffers only to the root, with no
+       gate.
+     - A trace of the clock nets in the changed netlist. The equivalence
+       proof, which takes clock gates as enables.
+   * - E8
+     - The nearest chain flop may be on another branch than the new flop, and
+       the chains' records must be written again.
+     - should fix
+     - The link's hold is repaired by a delay cell in front of the scan input,
+       and the script writes the chain record (230 flops on the two chains).
+     - The scan shift through all 21 chains of the changed top, the top target
+       check of chain lengths, and sign-off's hold in the shift mode.
+   * - E9
+     - The exponent cells must stand beside the port register, whose outputs
+       gain a load, and a NOR3x1 drives the long net to the register block
+       with no repair behind it.
+     - should fix
+     - The exponent cells stand within 0.7 um of their targets, and the long
+       net is driven within the slew and load limits.
+     - Sign-off's electrical check, the ``res_*`` output budgets in sign-off's
+       slack check, and the script's placement report.
+   * - E10
+     - The plan's counts and the hand-off views must follow the changed top.
+     - should fix
+     - The plan's section "Release 1.2 change" gives the counts, and the views,
+       checks and hand-off read the changed top (``SIGNED_TOP``).
+     - ``make signoff`` and ``make handoff`` of the release run.
+   * - E11
+     - Hold is stated at FF alone, while the two clock leaf nets gain a sink.
+     - note
+     - The flow's margin is kept at FF and sign-off times both modes at every
+       corner.
+     - Sign-off's slack check, and the flat timing of both levels in both
+       modes.
+   * - E12
+     - Setup of the long path to ``nonfinite``.
+     - note
+     - No repair was needed.
+     - Sign-off's slack check at SS.
+   * - E13
+     - The rebuilt reset and access strobe must equal the RTL's, and no
+       synchroniser's first stage may gain a load.
+     - note
+     - Both are rebuilt from registers by name: the reset synchroniser's and
+       the request synchroniser's second stages, and scan mode and enable.
+       The existing reset net is reached only through synthesized gates.
+     - The equivalence proof and sign-off's crossings check.
+   * - E14
+     - ``held_nonfinite`` has no reset.
+     - note
+     - It is read only with ``offered``, which is reset.
+     - The four-state reset simulation of the patched RTL and of the changed
+       netlist, with STATUS read as 0 after reset.
+   * - E15
+     - ``res_ready`` must keep its loads.
+     - note
+     - The change adds none. The pin drives the same two gates of the port
+       register's advance and the registered copy before and after.
+     - A trace of the pin's loads in both netlists.
+   * - E16
+     - New register names must match synthesis.
+     - note
+     - The new flops are named as synthesis names them
+       (``u_result_port.held_nonfinite$_DFF_P_``,
+       ``u_registers.nonfinite$_DFF_P_``) in the flat netlist.
+     - The equivalence proof and sign-off's equiv check.
+   * - E17
+     - The ECO's targets.
+     - note
+     - Measured.
+     - Sign-off's frozen check and goals.

@@ -1,8 +1,9 @@
 # CHECKS
-# The project's test command is `make test`: the model's own checks, the
-# scale store's unit testbench, the IR split check on its bad inputs, the
-# sign-off command's function checks at both levels (coverage and mutants
-# included), the four-state reset simulation, the flow through global
+# The project's test command is `make test`: the model's own checks and the
+# patched model's, the scale store's unit testbench, the IR split check on
+# its bad inputs, the sign-off command's function checks at both levels and
+# on release 1.2's patched top (coverage and mutants included), the
+# four-state reset simulation of both releases' RTL, the flow through global
 # placement of the partition with its equivalence and target checks, and the
 # early sign-off checks of both levels.
 SIGNOFF_CORES := 8
@@ -47,10 +48,16 @@ early-top: $(BUILD)/mxu_top/synth.v views-part
 	signoff run signoff/mxu_top.toml --early $(BUILD)/mxu_top/synth.v -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.early
 
-test: model-check unit-scale-store ir-split-bad-inputs function-part function-top reset-x ci early-part early-top
-	@echo "checks: 9 passed, 0 failed"
+# The three function checks run side by side, on five cores each, to keep CI
+# near ten minutes.
+functions:
+	$(MAKE) --no-print-directory -j 3 -O function-part function-top function-eco SIGNOFF_CORES=5
 
-.PHONY: model-check unit-scale-store function-part function-top early-part early-top test
+test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
+  early-part early-top
+	@echo "checks: 12 passed, 0 failed"
+
+.PHONY: model-check unit-scale-store function-part function-top functions early-part early-top test
 
 # SIGN-OFF
 # Every level from the checkout to GDS, release 1.2's change on release 1.1's

@@ -9,10 +9,34 @@ behaviour at the ports is given in the *Wavelet-MXU interface* and the
 structure in the *Wavelet-MXU plan*. These notes give what the chip needs to
 place, connect, feed, time and test the tile.
 
-The figures come from run 09 (release 1.1) unless another run is named. The kit gives the
+The figures come from run 11 (release 1.2) unless another run is named. The kit gives the
 SRAM macros a typical view only, so the figures that rest on them (power, IR
 drop, the timing of the paths through the macros and the macro area) are
 estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top's register block and nothing else. It is built
+as an ECO on release 1.1's routed top, so the partition and the top's ports,
+pins, outline, placement and clock tree are those of release 1.1.
+
+What changes for chip integration:
+
+- ID reads 0x4D585502 (release 1.1 read 0x4D585501), so software can tell
+  the two apart.
+- STATUS bit 8 (``nonfinite``) is new. It is sticky, is set one edge after a
+  result beat with an infinity or a NaN in either FP32 value is taken, and is
+  cleared by writing 1 to it or by ``rst_n``. In release 1.1 the bit reads 0.
+- The top's views must be replaced: its GDS, netlist, parasitics, Liberty
+  models and constraints. The record of the release run lists each file of the
+  hand-off set as changed or the same, by checksum against release 1.1's set.
+
+What does not change: the ports, their pins and budgets, the modes, the
+clocks, the resets, the ring protocol, every latency, the
+partition and its views, the scan ports and chain count (two chains of the
+top grow from 229 to 230 flops), the outline, the power grid and the feed
+points.
 
 Delivered views
 ---------------
@@ -21,7 +45,8 @@ Delivered views
 off. ``make handoff`` then collects the hand-off set in
 ``build/handoff/mxu_part`` and ``build/handoff/mxu_top``. ``make views-part``
 and ``make views-top`` build the abstract and Liberty views of one level alone,
-in ``build/mxu_part/views`` and ``build/mxu_top/views``. The tool behind each
+in ``build/mxu_part/views`` and ``build/mxu_top_eco/views`` (the changed
+top). The tool behind each
 step is listed in *Tools*, section "Steps".
 
 .. list-table::
@@ -413,17 +438,20 @@ Measured figures
    * - partition, setup (func, SS) and hold (FF)
      - +84.8 ps, +10.3 ps
    * - top, setup (func, SS) and hold (FF)
-     - +66.9 ps, +9.7 ps
+     - +66.9 ps, +9.8 ps
    * - both levels flat, func setup (SS) and hold (FF), shift hold (FF)
-     - +99.2 ps, +10.4 ps, +10.4 ps
+     - +56.5 ps, +10.4 ps, +10.4 ps (func setup +99.2 ps in release 1.1;
+       the worst path now passes the new ID read term on the ring-to-core
+       crossing)
    * - ``ring_clk``, setup and hold in both modes
      - setup +3,769.6 ps (func) and +555.7 ps (shift) at SS, hold +12.3 ps
-       at FF in both modes against the 300 ps uncertainty
+       at FF in both modes against the 300 ps uncertainty (run 09; the
+       change adds no register to the ring domain)
    * - mean clock insertion, ``clk`` and ``ring_clk``, SS and FF
-     - top ``clk`` 608.2 and 369.8 ps, ``ring_clk`` 314.1 and 197.3 ps;
+     - top ``clk`` 608.4 and 369.9 ps, ``ring_clk`` 314.2 and 197.3 ps;
        partition ``clk`` 194.6 and 117.5 ps
    * - cells, routed
-     - 15,106 a partition, 19,884 at the top, 140,732 in the tile
+     - 15,106 a partition, 19,910 at the top, 140,758 in the tile
    * - testbench runs core_reset, ring_reset and scan_reset
      - pass, with beats offered at every edge of each reset
    * - throughput, 1,024-deep row (testbench run workload)
@@ -438,9 +466,9 @@ Known weaknesses
 
 None of these fails a check.
 
-- The top holds 4,159 delay cells (361.2 um2): 1,626 on the ring's scan links,
-  805 on the core's, 906 at its input ports, 701 on other functional paths
-  and 117 on more than one (``make delay-cells-top``). A link between two ring
+- The top holds 4,161 delay cells (361.3 um2): 1,618 on the ring's scan links,
+  807 on the core's, 906 at its input ports, 701 on other functional paths
+  and 125 on more than one (``make delay-cells-top``). A link between two ring
   flops of the same edge needs about 270 ps of delay at FF against the ring's
   300 ps hold uncertainty, and the ring's ports and hold loops meet the same
   figure.

@@ -176,6 +176,17 @@ and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
      - 0
      - as run 09
      - ``10_release.rst``
+   * - 11
+     - mxu_top (changed)
+     - release 1.2 change as an ECO on run 10's routed top, from a clean
+       checkout with the partition rebuilt; whole sign-off, SIGNOFF PASS
+     - +66.9
+     - 0
+     - +9.8 (FF)
+     - 63 nets routed again, 0 violations
+     - 0
+     - 140,619 die
+     - ``11_eco.rst``
    * - mutants
      - both
      - function checks

@@ -193,3 +193,28 @@ Release 1.1 changed neither the RTL nor the testbench, which the lock holds
 unchanged. The whole sign-off runs of run 09 drew the mutants again with the
 same result: the partition caught 28 of 30 and 17 of 20, with the same five
 survivors, and the top 30 of 30 and 20 of 20.
+
+Release 1.2's changed top
+-------------------------
+
+Run 11's sign-off of the changed top (``signoff/mxu_top_eco.toml``) ran the
+mutant check on the patched RTL with the patched testbench: 30 of 30 caught
+over all modules (one more proved equal) and 20 of 20 in control logic (97
+set aside by rule, as at release 1.1's top). The one mutant of the default
+draw in the new logic, ``~nonfinite_clear`` stuck at 1 in the register block,
+was caught by the specials run. Draws with seeds 2 to 5 (``--seed``, run
+beside the work on the testbench) took two more mutants from the new logic,
+``nonfinite`` stuck at 1 and its reset value inverted, and the scan_reset run
+caught both. No draw fell on the exponent test or the take condition. The
+survivors of those extra draws all lie in release 1.1's logic and are not
+answered here:
+
+- seed 2: ``top_delay_line.sv`` line 143, ``part_scale_store.sv`` line 104
+  (twice), ``part_accumulate.sv`` line 48, ``part_weight_store.sv`` line 33
+- seed 3: ``part_results.sv`` line 48, ``part_scale_store.sv`` line 104
+- seed 4: ``top_ring_node.sv`` line 82, ``top_delay_line.sv`` line 169,
+  ``part_normalise.sv`` line 15, the clock gate's test pin, ``part_accumulate.sv``
+  line 222, ``part_scale_store.sv`` line 72
+- seed 5: ``top_weight_load.sv`` line 132, ``top_result_port.sv`` line 28
+  (``res_last``'s reset value, which the specification leaves open while
+  ``res_valid`` is low), ``mxu_part.sv`` line 217, ``part_rescale.sv`` line 77

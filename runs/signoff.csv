@@ -32,3 +32,20 @@ mxu_top,setup_slack_ns,0.066902
 mxu_top,synth_cells,10201
 mxu_top,timed_endpoints,23507
 mxu_top,wire_length_um,519761
+mxu_top_eco,bench_fiverow_cycles,263
+mxu_top_eco,bench_groupswitch_idle_cycles,0
+mxu_top_eco,bench_row_outputs,64
+mxu_top_eco,bench_sweep_cycles,256
+mxu_top_eco,cell_area_um2,3199.6
+mxu_top_eco,core_area_um2,140619
+mxu_top_eco,die_area_um2,140619
+mxu_top_eco,excepted_endpoints,436
+mxu_top_eco,exceptions,12
+mxu_top_eco,hold_slack_ns,0.009841
+mxu_top_eco,max_delays_ns,1.25
+mxu_top_eco,period_ns,1.25
+mxu_top_eco,power_mw,314.442
+mxu_top_eco,setup_slack_ns,0.0669
+mxu_top_eco,synth_cells,10199
+mxu_top_eco,timed_endpoints,23515
+mxu_top_eco,wire_length_um,520344

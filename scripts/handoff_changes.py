@@ -24,7 +24,7 @@ def main():
     after = read_sums(args.after)
 
     counts = {"changed": 0, "same": 0, "new": 0, "gone": 0}
-    print(f"{'file':32} {'state':8} {'before':16} {'after':16}")
+    print(f"{'file':36} {'state':8} {'before':16} {'after':16}")
     for name in sorted(set(before) | set(after)):
         if name not in before:
             state = "new"
@@ -35,7 +35,7 @@ def main():
         else:
             state = "changed"
         counts[state] += 1
-        print(f"{name:32} {state:8} {before.get(name, '-')[:16]:16} {after.get(name, '-')[:16]:16}")
+        print(f"{name:36} {state:8} {before.get(name, '-')[:16]:16} {after.get(name, '-')[:16]:16}")
     print(", ".join(f"{count} {state}" for state, count in counts.items()))
 
 

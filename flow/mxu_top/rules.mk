@@ -290,7 +290,7 @@ HANDOFF_READ := $(BUILD)/handoff_read
 # the record says which files chip integration must replace.
 HANDOFF_BEFORE := runs/10_handoff.sha256
 
-handoff: gds-part views-part gds-top views-top $(HANDOFF_SDC)
+handoff: gds-part views-part gds-eco views-top $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF) $(HANDOFF_READ)
 	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
 	$(call handoff_level,mxu_top,$(SIGNED_TOP),$(TOP_LEF),$(TOP_VIEWS))

@@ -8,6 +8,13 @@ level's routed DEF by ``flow/lib/picture.tcl`` and ``flow/mxu_top/picture.tcl``
 (``make pictures``), and reduced with ImageMagick (``convert -resize 600x``
 and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
 
+``10_handoff_content.sha256`` is generated: ``python3
+scripts/handoff_changes.py --write build/handoff`` on run 10's hand-off set
+(release 1.1), after that set passed ``sha256sum -c`` against its own
+``SHA256SUMS``. It holds each file's digest with the dates of writing left
+out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
+``make handoff`` compares later sets with it.
+
 .. list-table::
    :header-rows: 1
 

@@ -286,17 +286,19 @@ endef
 # timed from it alone. Any warning fails it but the kit Liberty's own.
 HANDOFF_READ := $(BUILD)/handoff_read
 
-# The set is compared by checksum with release 1.1's, from run 10, so that
-# the record says which files chip integration must replace.
-HANDOFF_BEFORE := runs/10_handoff.sha256
+# The set is compared with release 1.1's, from run 10, so that the record
+# says which files chip integration must replace. SPEF and GDS carry the date
+# they were written, so the comparison leaves the dates out.
+HANDOFF_BEFORE := runs/10_handoff_content.sha256
 
 handoff: gds-part views-part gds-eco views-top $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF) $(HANDOFF_READ)
 	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
 	$(call handoff_level,mxu_top,$(SIGNED_TOP),$(TOP_LEF),$(TOP_VIEWS))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@python3 scripts/handoff_changes.py --before $(HANDOFF_BEFORE) --after $(HANDOFF)/SHA256SUMS > $(HANDOFF)/CHANGES.txt \
-	  || { cat $(HANDOFF)/CHANGES.txt; exit 1; }
+	@python3 scripts/handoff_changes.py --before $(HANDOFF_BEFORE) --after $(HANDOFF) > $(HANDOFF_WORK)/CHANGES.txt \
+	  || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
+	@mv $(HANDOFF_WORK)/CHANGES.txt $(HANDOFF)/CHANGES.txt
 	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
 	@mkdir -p $(HANDOFF_READ)
 	@for level in mxu_part mxu_top; do for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \

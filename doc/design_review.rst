@@ -536,7 +536,7 @@ confirmed the RTL and the gate table. The figures are from run 11.
        gain a load, and a NOR3x1 drives the long net to the register block
        with no repair behind it.
      - should fix
-     - The exponent cells stand within 0.7 um of their targets, and the long
+     - The exponent cells stand within 0.8 um of their targets, and the long
        net is driven within the slew and load limits.
      - Sign-off's electrical check, the ``res_*`` output budgets in sign-off's
        slack check, and the script's placement report.

@@ -17,9 +17,10 @@ estimates.
 Release 1.2
 -----------
 
-Release 1.2 changes the top's register block and nothing else. It is built
-as an ECO on release 1.1's routed top, so the partition and the top's ports,
-pins, outline, placement and clock tree are those of release 1.1.
+Release 1.2 changes the top's result port and register block and nothing
+else. It is built as an ECO on release 1.1's routed top, so the partition and
+the top's ports, pins, outline, placement and clock tree are those of release
+1.1.
 
 What changes for chip integration:
 
@@ -29,14 +30,19 @@ What changes for chip integration:
   result beat with an infinity or a NaN in either FP32 value is taken, and is
   cleared by writing 1 to it or by ``rst_n``. In release 1.1 the bit reads 0.
 - The top's views must be replaced: its GDS, netlist, parasitics, Liberty
-  models and constraints. The record of the release run lists each file of the
-  hand-off set as changed or the same, by checksum against release 1.1's set.
+  models and standalone constraints. Its LEF is unchanged, as are all fifteen
+  files of the partition. ``make handoff`` writes ``CHANGES.txt`` beside the
+  set, which marks each file changed or the same against release 1.1's set
+  by a digest of its content without the dates of writing, and the record of
+  the release run gives that list.
+- The constraints change only in the registers' mean clock arrival written
+  into them, by at most 0.2 ps, since each of two clock leaf nets gained one
+  flop.
 
 What does not change: the ports, their pins and budgets, the modes, the
-clocks, the resets, the ring protocol, every latency, the
-partition and its views, the scan ports and chain count (two chains of the
-top grow from 229 to 230 flops), the outline, the power grid and the feed
-points.
+clocks, the resets, the ring protocol, every latency, the partition and its
+views, the scan ports and chain count (two chains of the top grow from 229 to
+230 flops), the outline, the power grid and the feed points.
 
 Delivered views
 ---------------
@@ -91,7 +97,7 @@ Notes on the views:
 - ``make handoff`` reads the whole set back in a plain timer session for each
   level, mode and corner, without the sign-off installation, the top linked
   to the partition's hand-off LEF and Liberty. A read warning other than the
-  kit Liberty's own fails it. In run 10 every file read cleanly, and the
+  kit Liberty's own fails it. In run 12 every file read cleanly, and the
   levels timed from the set alone gave the slacks below (ps), against the
   sign-off run's. Setup at SS agrees to 0.1 ps. Sign-off counts the budgets
   from the register nearest the mean arrival over all corners and the set
@@ -120,14 +126,14 @@ Notes on the views:
        - +10.3
      * - ``mxu_top``, func
        - +66.9
-       - +26.6
+       - +26.9
        - +1.6
-       - +9.7
+       - +9.8
      * - ``mxu_top``, shift
-       - +108.4
-       - +36.9
+       - +67.8
+       - +29.2
        - +1.6
-       - +9.7
+       - +9.8
 
 Outline, pins and layers
 ------------------------

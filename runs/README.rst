@@ -194,6 +194,17 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - 0
      - 140,619 die
      - ``11_eco.rst``
+   * - 12
+     - both
+     - release 1.2 from a clean checkout with the release bars, SIGNOFF PASS;
+       hand-off set built, read back and compared with release 1.1's
+     - +84.8, +66.9
+     - 0
+     - +10.3, +9.8 (FF)
+     - as run 11
+     - 0
+     - as run 11
+     - ``12_release.rst``
    * - mutants
      - both
      - function checks

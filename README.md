@@ -29,9 +29,15 @@ the project's checks on the changed top and gives SIGNOFF PASS for the
 partition (28 checks) and for the changed top (30 checks, the frozen
 comparison with release 1.1's routed top among them), from a clean clone of
 commit dbbec8d in 61.8 minutes ([runs/11_eco.rst](runs/11_eco.rst)).
-The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` and `make
-handoff` from a clean clone of the release commit) follows as run 12.
-`signoff/pending` is empty. Release 1.1's RTL, model, testbench,
+The release run, `make signoff SIGNOFF_FLAGS=--release` and then `make
+handoff` from a clean clone of the release commit ae38a3b, gave SIGNOFF PASS
+for the partition and the changed top under the release bars (29 and 31
+checks), every figure equal to run 11's, and the hand-off set in 79.3 minutes
+([runs/12_release.rst](runs/12_release.rst)). Against release 1.1's set, the
+top's GDS, netlist, Liberty, SPEF and constraints changed, and its LEF and all
+of the partition's files are the same. Later commits change the hand-off
+comparison (which now leaves out the dates written into GDS and SPEF), the
+documents and the run records. `signoff/pending` is empty. Release 1.1's RTL, model, testbench,
 constraints and layout scripts are unchanged, and `make signoff-top-1.1`
 signs off its top under its own configuration.
 
@@ -51,7 +57,7 @@ A release is identified by its commit, named here and in its run record.
 | --- | --- | --- | --- |
 | 1.0 | 1ce5f47 | [08](runs/08_release.rst) | first signed-off release: both levels, both modes, hand-off set and integration notes |
 | 1.1 | 0dee1f3 | [09](runs/09_hold_recovery.rst), [10](runs/10_release.rst) | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels; RTL and testbench unchanged |
-| 1.2 | this commit | [11](runs/11_eco.rst) | STATUS bit 8 (`nonfinite`) and ID 0x4D585502, as an ECO on release 1.1's routed top; the partition unchanged |
+| 1.2 | ae38a3b | [11](runs/11_eco.rst), [12](runs/12_release.rst) | STATUS bit 8 (`nonfinite`) and ID 0x4D585502, as an ECO on release 1.1's routed top; the partition unchanged |
 
 Release 1.2 holds release 1.1's RTL, model and testbench with the change as
 patches in `eco/` and its own cases in `tests/cases/nonfinite`, the

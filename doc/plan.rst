@@ -1238,6 +1238,174 @@ most 60 added and at most 300 nets rerouted. Equivalence is proved between
 the changed netlist and the patched RTL, and the project's own checks run on
 the changed top.
 
+900 MHz grade
+-------------
+
+The grade is a second implementation of both levels at 1.111 ns (900 MHz) at
+SS, for a product that needs a faster block in the same slot. Its function is
+release 1.2's, from the patched sources that make already builds, and it keeps
+release 1.2's outline, die sizes, channels, pins and pin order, so that it
+drops in where release 1.2 stands. Everything else in the specification holds
+as for release 1.2: the port budgets in absolute terms, the uncertainties and
+derates, the shift mode and ``ring_clk`` at 100 MHz, the SLVT share, the IR
+drop shares at the grade's power, full scan with chains of at most 300, the
+latencies in cycles and the throughput. The grade builds in ``build/g900``
+with its own constraints (``constraints/mxu_part_900.sdc`` and
+``constraints/mxu_top_900.sdc``) and level settings (``flow/mxu_part_900``,
+``flow/mxu_top_900``), which take release 1.2's and change only what this
+section names. Release 1.2 keeps its own build and files.
+
+First timing
+~~~~~~~~~~~~
+
+We timed release 1.2's routed layouts at 1.111 ns with the grade's
+constraints, flat across both levels (``scripts/path_endpoints.tcl`` and
+``scripts/path_classes.py``; setup at SS, hold at FF) and the partition alone.
+The classes that fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints (flat, 8 partitions)
+     - Worst slack
+     - Cause
+   * - ring-to-core crossing (``word_address`` to the read data)
+     - 71
+     - -82.5 ps
+     - 830 ps of the ring's hold delay cells stand between the ring register
+       and the register block's read decode
+   * - delay line to alignment
+     - 3
+     - -79.8 ps
+     - the alignment adder is a ripple chain of 15 full adders (620 ps),
+       mapped for 1.25 ns, and 27 ps of clock skew against it
+   * - partition rescale (stage-2 product)
+     - 192
+     - -61.7 ps
+     - a carry chain of full adders and majority cells, mapped for 1.25 ns
+   * - partition column sums (``table_entry`` and ``u_products.index`` to
+       ``column_sum``)
+     - 152 and 88
+     - -54.5 and -53.5 ps (-78.7 ps in the partition alone)
+     - the LUT product's adder tree, mapped for 1.25 ns
+   * - partition accumulators (stage-2 sum)
+     - 64
+     - -45.9 ps
+     - the aligned add's carry chain, mapped for 1.25 ns
+   * - top input ports (``res_ready`` to the collector's fill count)
+     - 2
+     - -24.6 ps
+     - the port's 135 ps of hold delay (its minimum input delay is 0) in
+       series with a four-adder count
+   * - partition inputs, hold at the grade's minimum input delay
+     - (partition alone)
+     - -5.9 ps at FF
+     - the grade's minimum input delays are below release 1.2's 5 ps
+       (below)
+
+The SRAM paths pass: read setup +594.8 ps and write setup +522.7 ps at SS in
+the partition alone, with hold as at 800 MHz. Two SRAM clock leads at SS are
+over the 75 ps bound (81.3 and 75.5 ps), as on release 1.1. Hold is positive
+everywhere in both modes (worst +7.3 ps at FF, a ring scan link). The port
+paths of the top other than ``res_ready`` pass, and no path between the
+levels fails.
+
+Fixes
+~~~~~
+
+Each class is fixed at its cause, cheapest first.
+
+- Synthesis at the grade's clock. The adder chains of the rescale, the
+  column sums, the accumulators, the alignment and the fill count were mapped
+  to meet 1.25 ns, and synthesis maps them for the clock that it is given. Both
+  levels are synthesised from the grade's constraints. The partition's
+  estimate then meets 1.111 ns with 6 ps to spare, and the placed partition
+  has +33.1 ps of setup slack on an ideal clock, against +42.5 ps for release
+  1.2 at 1.25 ns. No RTL change is needed, since no class shows more logic
+  depth than the grade's clock allows once mapped for it.
+- Crossing loads ahead of the hold chains. After hold repair behind the tree,
+  every load on a hold chain that no hold check reaches and some setup check
+  does is taken off the chain and put on the chain's head
+  (``flow/lib/crossing_loads.tcl``). These are the register block's decodes
+  of the ring's transfer word. Their paths lose the 830 ps of delay cells, and
+  the ring registers keep their hold delay.
+- SRAM clock leads. The tree chooses each SRAM's clock feed within 65 ps of
+  lead at SS, 10 ps inside the 75 ps bound, because the two leads over it grew
+  by up to 6 ps from the tree to the routed partition. ``make sram-paths``
+  fails the grade on a lead over 75 ps.
+- SLVT, sizing and buffering stay with the flow's repair, inside the 35%
+  share of each level. Useful skew is not used, since no class needs it.
+
+The ring-to-core crossing stays bounded by one core period, now 1,111 ps. The
+ring holds the transfer word from the edge that raises the request until the
+acknowledge returns, and the request reaches the core through a two-flop
+synchroniser, whose second stage rises no earlier than one core period after
+the request could first be captured. The register block takes the word at the
+edge after that. A word that settles within one core period has therefore
+settled before the core can see the request, as at 800 MHz, with one more
+period in hand. The bound is not widened.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The maximum budgets stay at 500 ps for inputs and 700 ps for outputs, in
+absolute terms, since the channel stages' wire does not shrink with the
+period. The partition then keeps 1,111 - 500 - 30 = 581 ps from an input pin
+to its register and 381 ps from its register to an output pin. The minimum
+input delay of release 1.2 (5 ps) was not met at the top's drivers (-2.8 ps at
+``pr_rd`` at FF, and -9.8 ps at a scan input at SS, against a budget of 0),
+so the grade takes -10 ps for the data inputs and -20 ps for the scan inputs,
+and the partition repairs hold against them. ``make part-input-arrivals``
+measures both sides on the grade's layouts: the earliest arrival at each
+partition input against the minimum budget at FF and SS, and the latest
+against the maximum budget at SS.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2's change needed 26 cells at one place: four OR4, three AND4, two
+AND3, three AND2, two OR2, an AO21, an OA21, an OAI22, a NOR2, a NOR3, three
+inverters and two scan flops. A spare group holds 18 cells and a tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - SDFHx1 (scan flop)
+     - 2
+   * - OR4x1, AND4x1, OA21x2, NOR3x1, XOR2x1, BUFx2
+     - 1 each
+   * - AND3x1, AO21x1, NOR2x1, NAND2x1, INVx2
+     - 2 each
+   * - TIELOx1
+     - 1
+
+Two neighbouring groups give 36 cells, which cover a change of that size with
+gates of one or two levels of logic. The groups sit at the middle of tiles of
+about 21 um over each level's standard-cell area, so that every point of it
+lies within 20 um of a group:
+
+- the partition: 12 groups over the datapath between the SRAM columns, and
+  four under each SRAM column beside the scale SRAM, 20 groups and 360 cells
+  in each copy
+- the top: six groups in the centre fence and one in each channel stage's
+  fence, 10 groups and 180 cells
+
+A group takes the free stretch of three rows nearest its point after the first
+placement, and stays FIRM there. Its tie cell drives every gate input and the
+flops' D pins, the gate outputs are open, and the gates, the tie cell and its
+net are kept from every optimisation. The flops are not, because the tree
+builder must connect them: they hang on the core clock (at the top, on the tap
+of the fence that they stand in), take ``scan_en`` and join the chains at
+stitching like any other flop, so scan stays full and the shift test reaches
+them. A metal-only change takes a group's inputs off the tie net and its
+outputs onto the new loads. ``scripts/spare_cells.py`` lists the groups of a
+routed layout by kind and place and fails on a missing or broken group, a
+loaded output, an untied input or a point of the area further than 20 um from
+every group.
+
 Checks the project writes
 -------------------------
 

@@ -1,0 +1,93 @@
+# MODE
+# Sign-off sets SIGNOFF_MODE to func or shift, and judges only those two. The
+# flow reads the merged view (no SIGNOFF_MODE): the functional clock with
+# scan_en free, so that shift paths get hold repair as well. The partition's
+# views are written from it too, so that the top's shift mode finds the
+# scan_en arcs.
+set mode merged
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE CLOCK
+set period [dict get {merged 1111 func 1111 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST MODES
+# scan_en is static at 0 while the chip runs, and 1 while the chains shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]    ;# functional use: scan_en held low, as the chip runs
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]    ;# shift enable held high
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take the kit's corner spread.
+source constraints/sram_derates.sdc
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Every port faces the channel stage of its half, up to 250 um of repeated
+# wire away, so the top takes 500 ps of an input's period and 700 ps of an
+# output's.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_budget 500
+set output_budget 700
+
+# An input changes at the earliest after a top register's clock-to-output
+# and its channel stage's wire. On release 1.2 that came 2.8 ps before the
+# partition registers' mean arrival at the fast corner, at pr_rd, and the
+# scan inputs up to 9.8 ps before (scripts/part_input_arrivals.tcl), so the
+# grade takes its budgets below those figures and below the grade's own,
+# which make part-input-arrivals measures on its layouts. The partition
+# repairs hold against them, and flat hold across both levels checks them.
+set input_min -10
+set scan_input_min -20
+
+# WEIGHT-ROW LOAD
+set_input_delay {*}$outside -max $input_budget [get_ports wl_*]
+set_input_delay {*}$outside -min $input_min [get_ports wl_*]
+
+# BROADCAST
+set_input_delay {*}$outside -max $input_budget [get_ports bc_*]
+set_input_delay {*}$outside -min $input_min [get_ports bc_*]
+
+# PARTITION RESULTS
+set_input_delay {*}$outside -max $input_budget [get_ports {pr_rd pr_pair* pr_release}]
+set_input_delay {*}$outside -min $input_min [get_ports {pr_rd pr_pair* pr_release}]
+set_output_delay {*}$outside -max $output_budget [get_ports {pr_valid pr_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {pr_valid pr_data*}]
+
+# RESET
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
+
+# TEST
+# The chains run at 100 MHz in shift, and the outside takes 4 ns of each test
+# port there, at both levels. In func scan_en is a constant (above), so its
+# budget only sets the merged view's. There both levels give it 100 ps, so
+# that the flow bounds the shift paths at the functional clock without
+# spending cells on a signal that is static while the clock runs at speed.
+set scan_enable_budget [dict get {merged 100 func 100 shift 4000} $mode]
+set scan_input_budget [dict get {merged 500 func 500 shift 4000} $mode]
+set scan_output_budget [dict get {merged 700 func 700 shift 4000} $mode]
+set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_input_min [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min $scan_input_min [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

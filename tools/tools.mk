@@ -22,6 +22,7 @@ endef
 # rules there.
 LAYOUT_TOOL_SETTINGS_mxu_top := set_signoff_parts -noise_cures 0; \
   set_extraction_rules_file $$::env(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_TOOL_SETTINGS_mxu_top_900 := $(LAYOUT_TOOL_SETTINGS_mxu_top)
 
 # layout_stage LEVEL, SCRIPT, RESULTS, LOG NAME
 define layout_stage

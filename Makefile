@@ -48,6 +48,26 @@ RTL_SHARED := rtl/mxu_pkg.sv \
 PART_RTL := $(RTL_SHARED) $(sort $(wildcard rtl/part_*.sv)) rtl/mxu_part.sv
 TOP_RTL := $(RTL_SHARED) $(sort $(wildcard rtl/top_*.sv)) rtl/mxu_top.sv
 
+# LEVELS
+# Each level's constraints and the folders of its layout settings. A speed
+# grade (GRADE) implements both levels again, in a build folder of its own,
+# with its own constraints and settings on top of these.
+PART_LEVEL := mxu_part
+TOP_LEVEL := mxu_top
+PART_SDC := constraints/mxu_part.sdc
+TOP_SDC := constraints/mxu_top.sdc
+PART_FLOW_DIRS := flow/mxu_part
+TOP_FLOW_DIRS := flow/mxu_top
+SOURCES_READY :=
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+part_flow = $(foreach dir,$(PART_FLOW_DIRS),$(dir)/$(1))
+top_flow = $(foreach dir,$(TOP_FLOW_DIRS),$(dir)/$(1))
+SDC_mxu_part = $(PART_SDC)
+SDC_mxu_top = $(TOP_SDC)
+
 # CONTENT STAMPS
 # A stamp holds a digest of its inputs' contents and of the settings named,
 # and is written only when that digest changes. Stages depend on stamps, so
@@ -75,68 +95,68 @@ KIT_SETTINGS = $(PLATFORM_DIR) $(CELL_LIBERTY) $(MACRO_LIBERTY) $(CELL_LEFS) $(M
 
 # PARTITION
 PART := $(BUILD)/mxu_part
-LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_part/setup.tcl flow/mxu_top/outline.tcl constraints/mxu_part.sdc \
+LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl $(call part_flow,setup.tcl) flow/mxu_top/outline.tcl $(PART_SDC) \
   constraints/sram_derates.sdc
 
-$(PART)/synth.stamp: FORCE
-	$(call content_stamp,$(PART_RTL) tools/synth.tcl constraints/mxu_part.sdc constraints/sram_derates.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+$(PART)/synth.stamp: $(SOURCES_READY) FORCE
+	$(call content_stamp,$(PART_RTL) tools/synth.tcl $(PART_SDC) constraints/sram_derates.sdc,$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(PART)/synth.v: $(PART)/synth.stamp
-	$(call synthesize,mxu_part,$(PART_RTL),constraints/mxu_part.sdc,$(PART))
+	$(call synthesize,mxu_part,$(PART_RTL),$(PART_SDC),$(PART))
 
 $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 	$(call content_stamp,$(PART)/synth.v $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/tracks.tcl \
-	  flow/lib/grid.tcl flow/lib/scan_swap.tcl flow/mxu_part/floorplan.tcl,$(KIT_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+	  flow/lib/grid.tcl flow/lib/scan_swap.tcl $(call part_flow,floorplan.tcl),$(KIT_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $(PART)/2_floorplan.odb: $(PART)/floorplan.stamp
-	$(call layout_stage,mxu_part,flow/lib/floorplan.tcl,$(PART),2_floorplan)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/floorplan.tcl,$(PART),2_floorplan)
 
 $(PART)/global.stamp: $(PART)/2_floorplan.odb FORCE
 	$(call content_stamp,$(PART)/2_floorplan.def $(LAYOUT_COMMON) flow/lib/global_place.tcl \
-	  flow/lib/scan_stitch.tcl,$(KIT_SETTINGS))
+	  flow/lib/spares.tcl flow/lib/scan_stitch.tcl,$(KIT_SETTINGS))
 
 $(PART)/3_1_global.odb: $(PART)/global.stamp
-	$(call layout_stage,mxu_part,flow/lib/global_place.tcl,$(PART),3_1_global)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/global_place.tcl,$(PART),3_1_global)
 
 $(PART)/detail.stamp: $(PART)/3_1_global.odb FORCE
 	$(call content_stamp,$(PART)/3_1_global.def $(LAYOUT_COMMON) flow/lib/detail_place.tcl \
 	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
 
 $(PART)/3_2_detail.odb: $(PART)/detail.stamp
-	$(call layout_stage,mxu_part,flow/lib/detail_place.tcl,$(PART),3_2_detail)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/detail_place.tcl,$(PART),3_2_detail)
 
 $(PART)/cts.stamp: $(PART)/3_2_detail.odb FORCE
-	$(call content_stamp,$(PART)/3_2_detail.def $(LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/mxu_part/clock.tcl \
+	$(call content_stamp,$(PART)/3_2_detail.def $(LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/lib/crossing_loads.tcl $(call part_flow,clock.tcl) \
 	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
 
 $(PART)/4_cts.odb: $(PART)/cts.stamp
-	$(call layout_stage,mxu_part,flow/lib/clock_tree.tcl,$(PART),4_cts)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/clock_tree.tcl,$(PART),4_cts)
 
 $(PART)/global_route.stamp: $(PART)/4_cts.odb FORCE
 	$(call content_stamp,$(PART)/4_cts.def $(LAYOUT_COMMON) flow/lib/global_route.tcl \
 	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
 
 $(PART)/5_1_global_route.odb: $(PART)/global_route.stamp
-	$(call layout_stage,mxu_part,flow/lib/global_route.tcl,$(PART),5_1_global_route)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/global_route.tcl,$(PART),5_1_global_route)
 
 $(PART)/route.stamp: $(PART)/5_1_global_route.odb FORCE
 	$(call content_stamp,$(PART)/5_1_global_route.def $(LAYOUT_COMMON) flow/lib/detail_route.tcl,$(KIT_SETTINGS))
 
 $(PART)/5_2_route.odb: $(PART)/route.stamp
-	$(call layout_stage,mxu_part,flow/lib/detail_route.tcl,$(PART),5_2_route)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/detail_route.tcl,$(PART),5_2_route)
 
 $(PART)/eco.stamp: $(PART)/5_2_route.odb FORCE
-	$(call content_stamp,$(PART)/5_2_route.def $(LAYOUT_COMMON) flow/lib/route_eco.tcl flow/mxu_part/eco.tcl \
+	$(call content_stamp,$(PART)/5_2_route.def $(LAYOUT_COMMON) flow/lib/route_eco.tcl $(call part_flow,eco.tcl) \
 	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
 
 $(PART)/5_3_eco.odb: $(PART)/eco.stamp
-	$(call layout_stage,mxu_part,flow/lib/route_eco.tcl,$(PART),5_3_eco)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/route_eco.tcl,$(PART),5_3_eco)
 
 $(PART)/finish.stamp: $(PART)/5_3_eco.odb FORCE
 	$(call content_stamp,$(PART)/5_3_eco.def $(LAYOUT_COMMON) flow/lib/finish.tcl,$(KIT_SETTINGS))
 
 $(PART)/final.odb: $(PART)/finish.stamp
-	$(call layout_stage,mxu_part,flow/lib/finish.tcl,$(PART),final)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/finish.tcl,$(PART),final)
 
 # GDS
 # The routed DEF with the cells' own layouts, merged by KLayout with the
@@ -151,7 +171,7 @@ $(PART)/final.gds: $(PART)/gds.stamp
 # Each mode in a session of its own, on extracted wires.
 $(PART)/final_timing_%.txt: export SIGNOFF_MODE = $*
 $(PART)/final_timing_%.txt: $(PART)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,mxu_part,flow/lib/final_timing.tcl,$(PART),final_timing_$*)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/final_timing.tcl,$(PART),final_timing_$*)
 	@head -n 7 $@
 
 timing-part: $(PART)/final_timing_func.txt $(PART)/final_timing_shift.txt
@@ -159,8 +179,8 @@ timing-part: $(PART)/final_timing_func.txt $(PART)/final_timing_shift.txt
 # SRAM PATHS
 # The macros' worst paths at each corner, under their derates (the plan's
 # section "Memories"), on the router's extraction.
-$(PART)/sram_paths_%.txt: $(PART)/final.spef scripts/sram_paths.tcl constraints/mxu_part.sdc constraints/sram_derates.sdc
-	@SRAM_CORNER=$* SRAM_NETLIST=$(PART)/final.v SRAM_SPEF=$(PART)/final.spef SRAM_REPORT=$@.part \
+$(PART)/sram_paths_%.txt: $(PART)/final.spef scripts/sram_paths.tcl $(PART_SDC) constraints/sram_derates.sdc
+	@SRAM_CORNER=$* SRAM_SDC=$(PART_SDC) SRAM_LEAD_LIMIT=$(SRAM_LEAD_LIMIT_$*) SRAM_NETLIST=$(PART)/final.v SRAM_SPEF=$(PART)/final.spef SRAM_REPORT=$@.part \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/sram_paths.tcl > $(PART)/sram_paths_$*.log 2>&1 \
 	  || { tail -n 20 $(PART)/sram_paths_$*.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
@@ -259,11 +279,11 @@ CORNER_LIBERTY_fast := $(subst _SS_,_FF_,$(CELL_LIBERTY))
 export PART_LEF PART_LIBERTY
 
 $(PART_VIEWS)/views.stamp: $(PART)/$(PART_VIEW_STAGE).odb FORCE
-	$(call content_stamp,$(PART)/$(PART_VIEW_STAGE).def constraints/mxu_part.sdc flow/lib/block_views.tcl,$(KIT_SETTINGS) $(PART_VIEW_STAGE) $(LAYOUT_VERSION))
+	$(call content_stamp,$(PART)/$(PART_VIEW_STAGE).def $(PART_SDC) flow/lib/block_views.tcl,$(KIT_SETTINGS) $(PART_VIEW_STAGE) $(LAYOUT_VERSION))
 
 $(PART_VIEWS)/mxu_part.sdc: $(PART_VIEWS)/views.stamp
 	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' -e '^source constraints/sram_derates.sdc' \
-	  constraints/mxu_part.sdc > $@
+	  $(PART_SDC) > $@
 
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_NAME = mxu_part_$*
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_CELL = mxu_part
@@ -274,7 +294,7 @@ $(PART_VIEWS)/mxu_part_%.lib: export VIEW_SDC = $(PART_VIEWS)/mxu_part.sdc
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_LIB = $@
 $(PART_VIEWS)/mxu_part_slow.lib: export VIEW_LEF = $(PART_LEF)
 $(PART_VIEWS)/mxu_part_%.lib: $(PART_VIEWS)/mxu_part.sdc
-	$(call layout_stage,mxu_part,flow/lib/block_views.tcl,$(PART_VIEWS),mxu_part_$*)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/block_views.tcl,$(PART_VIEWS),mxu_part_$*)
 
 $(PART_LEF): $(PART_LIBERTY)
 	@test -f $@
@@ -304,10 +324,17 @@ PICTURES := $(PART)/mxu_part.png
 # each level has its configuration's name.
 TOP := $(BUILD)/mxu_top
 TOP_ECO := $(BUILD)/mxu_top_eco
+ifeq ($(GRADE),)
 SIGNED_TOP := $(TOP_ECO)
 SIGNOFF_RUN_mxu_part := mxu_part
 SIGNOFF_RUN_mxu_top := mxu_top_eco
 SIGNED_TOP_SYNTH = $(ECO_SYNTH)/synth.v
+else
+SIGNED_TOP := $(TOP)
+SIGNOFF_RUN_mxu_part := mxu_part_$(GRADE)
+SIGNOFF_RUN_mxu_top := mxu_top_$(GRADE)
+SIGNED_TOP_SYNTH = $(TOP)/synth.v
+endif
 
 -include flow/mxu_top/rules.mk
 
@@ -318,6 +345,8 @@ include eco/tests.mk
 # CHECKS
 include tests/checks.mk
 include tests/targets.mk
+include tests/spares.mk
+include tests/grade.mk
 
 # GOALS
 pictures: $(PICTURES)

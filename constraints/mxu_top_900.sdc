@@ -82,21 +82,30 @@ set_false_path -hold -from [get_ports rst_n]
 # Ring reset pin, no hold check: the pin may change at any time against ring_clk
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# STREAM INPUT HOLD
+# The flow times both corners in one session, where the budgets' reference
+# register sits up to 27 ps off the fast corner's mean arrival, and its hold
+# repair then left the activation inputs at +2 ps against sign-off's
+# reference. The merged view gives the stream inputs 20 ps less minimum
+# delay, so that the flow repairs them with that margin; sign-off's modes
+# keep 0.
+set stream_input_min [dict get {merged -20 func 0 shift 0} $mode]
+
 # WEIGHTS IN
 set_input_delay {*}$outside -max 550 [get_ports {wt_valid wt_data* wt_last}]
-set_input_delay {*}$outside -min 0 [get_ports {wt_valid wt_data* wt_last}]
+set_input_delay {*}$outside -min $stream_input_min [get_ports {wt_valid wt_data* wt_last}]
 set_output_delay {*}$outside -max 550 [get_ports wt_ready]
 set_output_delay {*}$outside -min 0 [get_ports wt_ready]
 
 # ACTIVATIONS IN
 set_input_delay {*}$outside -max 500 [get_ports {act_valid act_data* act_last act_tile_end}]
-set_input_delay {*}$outside -min 0 [get_ports {act_valid act_data* act_last act_tile_end}]
+set_input_delay {*}$outside -min $stream_input_min [get_ports {act_valid act_data* act_last act_tile_end}]
 set_output_delay {*}$outside -max 500 [get_ports act_ready]
 set_output_delay {*}$outside -min 0 [get_ports act_ready]
 
 # RESULTS OUT
 set_input_delay {*}$outside -max 450 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_input_delay {*}$outside -min $stream_input_min [get_ports res_ready]
 set_output_delay {*}$outside -max 450 [get_ports {res_valid res_data* res_last}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data* res_last}]
 
@@ -112,13 +121,19 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 # scan_en and scan_mode are constants (above), so their budget only sets the
 # merged view's. There both levels give them 100 ps, so that the flow bounds
 # the shift paths at the functional clock. At 1.111 ns the enables' trees to
-# the ring and to the far partitions miss that view by up to 240 ps. No
-# sign-off mode times them, since they are static in both, so they stand as
-# the flow's worst paths.
+# the ring and to the far partitions missed that view by up to 240 ps, and
+# the flow's setup repair stalled on them, leaving real paths unrepaired. No
+# sign-off mode times the enables, since they are static in both, so the
+# merged view bounds their paths at the 6 ns that a 10 ns shift cycle leaves
+# after the 4 ns outside.
 set test_enable_budget [dict get {merged 100 func 100 shift 4000} $mode]
 set scan_budget [dict get {merged 500 func 500 shift 4000} $mode]
 set_input_delay {*}$outside -max $test_enable_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+if {$mode eq "merged"} {
+  # Scan enables, flow view only: bounded as in a shift cycle
+  set_max_delay 6000 -from [get_ports {scan_en scan_mode}]
+}
 
 set core_scan_in {}
 set core_scan_out {}

@@ -19,6 +19,14 @@ set sdc_file $::env(FLAT_SDC)
 set corner_liberty [dict create \
   slow [concat $::env(CELL_LIBERTY) $::env(MACRO_LIBERTY)] \
   fast [concat [string map {_SS_ _FF_} $::env(CELL_LIBERTY)] $::env(MACRO_LIBERTY)]]
+
+# The corners of this session. With one alone, the port budgets' reference
+# register lies at that corner's mean arrival, as in sign-off.
+set flat_corners {slow fast}
+if {[info exists ::env(FLAT_CORNERS)] && $::env(FLAT_CORNERS) ne ""} {
+  set flat_corners $::env(FLAT_CORNERS)
+}
+set corner_liberty [dict filter $corner_liberty script {corner files} {expr {$corner in $flat_corners}}]
 foreach file [concat $top_netlist $part_netlist $top_spef $part_spef $sdc_file {*}[dict values $corner_liberty]] {
   if {![file readable $file]} {
     fail "no file $file"
@@ -28,7 +36,7 @@ foreach file [concat $top_netlist $part_netlist $top_spef $part_spef $sdc_file {
 # DESIGN
 # Only the cells' and SRAMs' Liberty is read, so that each mxu_part
 # instance links to the partition's netlist and not to its view.
-define_corners slow fast
+define_corners {*}$flat_corners
 dict for {corner files} $corner_liberty {
   foreach file $files {
     read_liberty -corner $corner $file

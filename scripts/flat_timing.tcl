@@ -24,7 +24,7 @@ proc path_line {label path} {
 set report [open $report_file w]
 puts $report "mode $mode"
 puts $report "unannotated_drivers_without_loads $listed"
-foreach corner {slow fast} {
+foreach corner $flat_corners {
   foreach {kind check} {max setup min hold} {
     foreach {scope options} [list all {} boundary [list -through $boundary] \
       registers [list -from [all_registers] -through $boundary -to [all_registers]]] {
@@ -40,7 +40,7 @@ foreach corner {slow fast} {
 close $report
 
 # WORST PATHS ACROSS THE BOUNDARY
-foreach corner {slow fast} {
+foreach corner $flat_corners {
   foreach kind {max min} {
     report_checks -path_delay $kind -corner $corner -through $boundary -group_path_count 5 \
       -endpoint_path_count 1 -fields {slew capacitance} -digits 1 >> $report_file

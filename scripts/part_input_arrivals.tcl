@@ -70,11 +70,54 @@ proc arrivals {pin corner} {
   return $found
 }
 
+# Late arrival of a pin at a corner, from the clock clk only, or "".
+proc latest {pin corner} {
+  set values [arrivals $pin $corner]
+  if {[llength $values] == 0} {
+    return ""
+  }
+  tcl::mathfunc::max {*}$values
+}
+
+# The worst setup path through a partition pin, and on it the first point
+# inside the partition (an input's first cell) or the last (an output's
+# driver): its arrival and the path's slack, or "".
+proc inner_point {pin partition corner which} {
+  set paths [find_timing_paths -path_delay max -corner $corner -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set found ""
+  foreach point [get_property $path points] {
+    if {[string match $partition/* [get_full_name [get_property $point pin]]]} {
+      set found [list [get_property $point arrival] [get_property $path slack]]
+      if {$which eq "first"} {
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Budgets, where they are given: the partition's minimum input delays (data
+# and scan), its maximum input delay and its output budget, in ps against
+# the registers' mean. The top meets them when every earliest input arrival
+# lies at or above its minimum, every latest arrival at a partition input at
+# SS at or below the maximum, and every partition output arriving at the
+# period less the output budget still reaches its top register at SS. A scan
+# input has no path in this mode, so its latest arrival is only listed;
+# flat timing in shift times the chains across the edge.
+set budgets [expr {[info exists ::env(ARRIVAL_INPUT_MIN)] && $::env(ARRIVAL_INPUT_MIN) ne ""}]
+set misses {}
+
 set report [open $report_file w]
 puts $report "partition inputs: earliest data arrival at the top's driver less the partition registers' mean clock arrival, ps"
-puts $report [format "%-10s %-8s %-6s %10s  %s" partition corner port earliest pin]
+puts $report "and, at SS, the latest arrival at the partition's input cells; outputs: the latest arrival that the top takes"
+puts $report [format "%-10s %-8s %-6s %10s %10s  %s" partition corner port earliest latest pin]
 foreach corner {slow fast} {
   set worst [dict create]
+  set late_worst [dict create]
   foreach partition $partitions {
     # Mean of the rising edge's early and late arrival over the partition's
     # scan flops, which are all its registers.
@@ -98,15 +141,31 @@ foreach corner {slow fast} {
     set mean [expr {$sum / $count}]
 
     foreach pin [get_pins $partition/*] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
       set port [lindex [split [get_full_name $pin] /] end]
+      set interface [lindex [split $port _] 0]
+      set net [get_nets -of_objects $pin]
       if {$port eq "clk"} {
         continue
       }
-      set interface [lindex [split $port _] 0]
-      set net [get_nets -of_objects $pin]
+
+      # Outputs: the required time at the partition's driver, less the mean.
+      if {[get_property $pin direction] eq "output"} {
+        if {$corner ne "slow"} {
+          continue
+        }
+        set point [inner_point $pin $partition $corner last]
+        if {$point eq ""} {
+          continue
+        }
+        lassign $point arrival slack
+        set taken [expr {$arrival + $slack - $mean}]
+        set key "$interface out"
+        if {![dict exists $late_worst $key] || $taken < [lindex [dict get $late_worst $key] 0]} {
+          dict set late_worst $key [list $taken [get_full_name $pin] $partition]
+        }
+        continue
+      }
+
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $drivers] != 1} {
         fail "[get_full_name $pin] has [llength $drivers] drivers at the top"
@@ -120,11 +179,55 @@ foreach corner {slow fast} {
       if {![dict exists $worst $interface] || $earliest < [lindex [dict get $worst $interface] 0]} {
         dict set worst $interface [list $earliest [get_full_name $pin] $partition]
       }
+      if {$corner eq "slow"} {
+        set point [inner_point $pin $partition $corner first]
+        if {$point ne ""} {
+          set late [expr {[lindex $point 0] - $mean}]
+          if {![dict exists $late_worst $interface] || $late > [lindex [dict get $late_worst $interface] 0]} {
+            dict set late_worst $interface [list $late [get_full_name $pin] $partition]
+          }
+        }
+      }
     }
   }
   dict for {interface found} $worst {
     lassign $found earliest pin partition
-    puts $report [format "%-10s %-8s %-6s %10.1f  %s" $partition $corner $interface $earliest $pin]
+    set late ""
+    if {[dict exists $late_worst $interface]} {
+      set late [format %.1f [lindex [dict get $late_worst $interface] 0]]
+    }
+    puts $report [format "%-10s %-8s %-6s %10.1f %10s  %s" $partition $corner $interface $earliest $late $pin]
+    if {$budgets} {
+      set minimum [expr {$interface eq "scan" ? $::env(ARRIVAL_SCAN_MIN) : $::env(ARRIVAL_INPUT_MIN)}]
+      if {$earliest < $minimum} {
+        lappend misses "$pin at $corner: earliest [format %.1f $earliest] ps, under $minimum"
+      }
+      if {$late ne "" && $interface ne "scan" && $late > $::env(ARRIVAL_INPUT_MAX)} {
+        lappend misses "$interface inputs at SS: latest $late ps, over $::env(ARRIVAL_INPUT_MAX)"
+      }
+    }
+  }
+  dict for {key found} $late_worst {
+    if {![string match "* out" $key]} {
+      continue
+    }
+    lassign $found taken pin partition
+    puts $report [format "%-10s %-8s %-6s %10s %10.1f  %s" $partition $corner [lindex $key 0] out $taken $pin]
+    if {$budgets} {
+      set needed [expr {$::env(ARRIVAL_PERIOD) - $::env(ARRIVAL_OUTPUT_MAX)}]
+      if {$taken < $needed} {
+        lappend misses "$pin: the top takes an output up to [format %.1f $taken] ps, under $needed"
+      }
+    }
+  }
+}
+if {$budgets} {
+  puts $report "budget misses: [llength $misses]"
+  foreach miss $misses {
+    puts $report "  $miss"
   }
 }
 close $report
+if {$budgets && [llength $misses] > 0} {
+  fail "[llength $misses] partition budgets are not met at the top: [lindex $misses 0]"
+}

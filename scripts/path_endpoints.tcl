@@ -7,6 +7,9 @@ set slack_limit $::env(PATHS_SLACK_PS)
 set table [open $::env(PATHS_TABLE) w]
 puts $table "check\tcorner\tslack_ps\tstart\tend\tstart_clock\tend_clock"
 foreach {kind check corner} {max setup slow min hold fast} {
+  if {$corner ni $flat_corners} {
+    continue
+  }
   set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 500000 \
     -endpoint_path_count 1 -slack_max $slack_limit]
   foreach path $paths {

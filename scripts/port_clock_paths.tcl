@@ -23,7 +23,7 @@ read_spef $::env(PORT_SPEF)
 
 set ::SIGNOFF_MODE $::env(PORT_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/mxu_top.sdc
+read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 
 set mean [mean_clock_arrival clk]

@@ -21,7 +21,7 @@ read_spef $::env(SRAM_SPEF)
 
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-read_sdc constraints/mxu_part.sdc
+read_sdc $::env(SRAM_SDC)
 set_propagated_clock [all_clocks]
 
 set macros [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
@@ -49,6 +49,7 @@ foreach {label kind direction} {read_setup max -from read_hold min -from write_s
 set mean [mean_clock_arrival clk]
 puts $report [format "registers' mean clock arrival %.1f ps" $mean]
 puts $report [format "%-70s %8s %8s %10s %10s" macro clock lead read_hold write_hold]
+set leads {}
 foreach macro $macros {
   set name [get_full_name $macro]
   set clock_pin [get_pins $name/clk]
@@ -63,6 +64,17 @@ foreach macro $macros {
     lappend slacks [get_property [lindex $paths 0] slack]
   }
   puts $report [format "%-70s %8.1f %8.1f %10.1f %10.1f" $name $arrival [expr {$mean - $arrival}] {*}$slacks]
+  lappend leads [list $name [expr {$mean - $arrival}]]
+}
+
+# A lead limit, where one is given, holds at every macro.
+if {[info exists ::env(SRAM_LEAD_LIMIT)] && $::env(SRAM_LEAD_LIMIT) ne ""} {
+  set over [lmap entry $leads {expr {[lindex $entry 1] > $::env(SRAM_LEAD_LIMIT) ? [lindex $entry 0] : [continue]}}]
+  puts $report [format "leads over %s ps: %d" $::env(SRAM_LEAD_LIMIT) [llength $over]]
+  if {[llength $over] > 0} {
+    close $report
+    fail "[llength $over] SRAM clock leads over $::env(SRAM_LEAD_LIMIT) ps: $over"
+  }
 }
 close $report
 

@@ -38,6 +38,13 @@ function-top:
 	signoff run signoff/mxu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/mxu_top.function
 
+# The 900 MHz grade's design records and sources; its RTL is release 1.2's,
+# whose bench, coverage and mutants function-eco runs.
+design-grade:
+	$(MAKE) --no-print-directory GRADE=900 eco-sources
+	signoff run signoff/mxu_part_900.toml --only lock,design --out $(SIGNOFF_OUT)/mxu_part_900.design
+	signoff run signoff/mxu_top_900.toml --only lock,design --out $(SIGNOFF_OUT)/mxu_top_900.design
+
 # The partition is judged on the database that CI placed, the top on its
 # synthesized netlist, since CI does not place the top.
 early-part: $(PART)/3_1_global.odb
@@ -54,16 +61,17 @@ functions:
 	$(MAKE) --no-print-directory -j 3 -O function-part function-top function-eco SIGNOFF_CORES=5
 
 test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
-  early-part early-top
-	@echo "checks: 12 passed, 0 failed"
+  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs
+	@echo "checks: 15 passed, 0 failed"
 
-.PHONY: model-check unit-scale-store function-part function-top functions early-part early-top test
+.PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top test
 
 # SIGN-OFF
 # Every level from the checkout to GDS, release 1.2's change on release 1.1's
 # routed top, the sign-off command on the partition and on the changed top,
 # the partition first because the top's levels check reads its run, and the
-# project's own scripts. It runs outside CI; its failures are the next work.
+# project's own scripts; then the same for the 900 MHz grade in its own
+# build. It runs outside CI; its failures are the next work.
 # A release runs it with SIGNOFF_FLAGS=--release, under which nothing may be
 # open.
 SIGNOFF_FLAGS ?=
@@ -74,6 +82,7 @@ signoff: gds-part views-part gds-eco timing-top sram-paths check-part check-top 
 	signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-split
 	$(MAKE) --no-print-directory hold-cells
+	$(MAKE) --no-print-directory GRADE=900 signoff-grade
 
 # Release 1.1's routed top under its own configuration.
 signoff-top-1.1: gds-part views-part gds-top

@@ -97,7 +97,7 @@ reset-x-bad-input:
 IR_RAIL_LIMIT := 3.0
 
 ir-split:
-	python3 scripts/ir_split.py --block $(SIGNOFF_OUT)/mxu_part/report.json \
+	python3 scripts/ir_split.py --block $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_part)/report.json \
 	  --top $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json --limit $(IR_RAIL_LIMIT)
 
 # A rail over the limit and a drop that cannot be read must both fail.

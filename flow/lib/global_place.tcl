@@ -6,6 +6,13 @@ open_stage 2_floorplan
 # are stitched by.
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
+# SPARE CELLS
+# Placed once the first placement has spread the logic, ahead of scan
+# stitching, which takes the spare flops into the chains.
+if {[info exists spare_regions]} {
+  source flow/lib/spares.tcl
+}
+
 # SCAN CHAINS
 source flow/lib/scan_stitch.tcl
 

@@ -127,6 +127,19 @@ proc region_of {name} {
   if {[regexp {^(u_(north|south)_(west|east))[.]} $name -> region]} {
     return $region
   }
+
+  # Spare flops take the tap of the fence that they stand in.
+  if {[string match spare_* $name]} {
+    set block [ord::get_db_block]
+    set box [[$block findInst $name] getBBox]
+    foreach region {u_north_west u_north_east u_south_west u_south_east} {
+      set fence [lindex [[$block findRegion $region] getBoundaries] 0]
+      if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+          && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        return $region
+      }
+    }
+  }
   return centre
 }
 

@@ -2,75 +2,75 @@
 # SYNTHESIS
 # The partitions are library cells of their slow view. The SRAMs' views are
 # read as well, because the constraints name them.
-$(TOP)/synth.stamp: $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib FORCE
-	$(call content_stamp,$(TOP_RTL) tools/synth.tcl constraints/mxu_top.sdc $(PART_LIBERTY),$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+$(TOP)/synth.stamp: $(SOURCES_READY) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib FORCE
+	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PART_LIBERTY),$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(TOP)/synth.v: private MACRO_LIBERTY := $(MACRO_LIBERTY) $(PART_LIBERTY)
 $(TOP)/synth.v: private MACRO_LEFS := $(MACRO_LEFS) $(PART_LEF)
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesize,mxu_top,$(TOP_RTL),constraints/mxu_top.sdc,$(TOP))
+	$(call synthesize,mxu_top,$(TOP_RTL),$(TOP_SDC),$(TOP))
 
 # LAYOUT
 # The top's stamps also hold the layout tool's own settings for the level.
 # Stages behind the tree read the partition's fast view as well.
 TOP_SETTINGS = $(KIT_SETTINGS) $(LAYOUT_TOOL_SETTINGS_mxu_top)
-TOP_LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl flow/mxu_top/setup.tcl flow/mxu_top/outline.tcl \
-  constraints/mxu_top.sdc $(PART_LEF) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib
-TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl flow/mxu_top/floorplan.tcl flow/mxu_top/pins.tcl \
-  flow/mxu_top/grid.tcl flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
+TOP_LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl $(call top_flow,setup.tcl) flow/mxu_top/outline.tcl \
+  $(TOP_SDC) $(PART_LEF) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib
+TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl $(call top_flow,floorplan.tcl) flow/mxu_top/pins.tcl \
+  $(call top_flow,grid.tcl) flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
 	$(call content_stamp,$(TOP)/synth.v $(TOP_LAYOUT_COMMON) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
-	$(call layout_stage,mxu_top,flow/lib/floorplan.tcl,$(TOP),2_floorplan)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/floorplan.tcl,$(TOP),2_floorplan)
 
 $(TOP)/global.stamp: $(TOP)/2_floorplan.odb FORCE
 	$(call content_stamp,$(TOP)/2_floorplan.def $(TOP_LAYOUT_COMMON) flow/lib/global_place.tcl \
-	  flow/lib/scan_stitch.tcl,$(TOP_SETTINGS))
+	  flow/lib/spares.tcl flow/lib/scan_stitch.tcl,$(TOP_SETTINGS))
 
 $(TOP)/3_1_global.odb: $(TOP)/global.stamp
-	$(call layout_stage,mxu_top,flow/lib/global_place.tcl,$(TOP),3_1_global)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/global_place.tcl,$(TOP),3_1_global)
 
 $(TOP)/detail.stamp: $(TOP)/3_1_global.odb FORCE
 	$(call content_stamp,$(TOP)/3_1_global.def $(TOP_LAYOUT_COMMON) flow/lib/detail_place.tcl \
 	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/3_2_detail.odb: $(TOP)/detail.stamp
-	$(call layout_stage,mxu_top,flow/lib/detail_place.tcl,$(TOP),3_2_detail)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/detail_place.tcl,$(TOP),3_2_detail)
 
 $(TOP)/cts.stamp: $(TOP)/3_2_detail.odb FORCE
-	$(call content_stamp,$(TOP)/3_2_detail.def $(TOP_LAYOUT_COMMON) flow/lib/clock_tree.tcl \
-	  flow/mxu_top/clock.tcl flow/lib/timing_report.tcl,$(TOP_SETTINGS))
+	$(call content_stamp,$(TOP)/3_2_detail.def $(TOP_LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/lib/crossing_loads.tcl \
+	  $(call top_flow,clock.tcl) flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
-	$(call layout_stage,mxu_top,flow/lib/clock_tree.tcl,$(TOP),4_cts)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/clock_tree.tcl,$(TOP),4_cts)
 
 $(TOP)/global_route.stamp: $(TOP)/4_cts.odb FORCE
 	$(call content_stamp,$(TOP)/4_cts.def $(TOP_LAYOUT_COMMON) flow/lib/global_route.tcl \
 	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/5_1_global_route.odb: $(TOP)/global_route.stamp
-	$(call layout_stage,mxu_top,flow/lib/global_route.tcl,$(TOP),5_1_global_route)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/global_route.tcl,$(TOP),5_1_global_route)
 
 $(TOP)/route.stamp: $(TOP)/5_1_global_route.odb FORCE
 	$(call content_stamp,$(TOP)/5_1_global_route.def $(TOP_LAYOUT_COMMON) flow/lib/detail_route.tcl,$(TOP_SETTINGS))
 
 $(TOP)/5_2_route.odb: $(TOP)/route.stamp
-	$(call layout_stage,mxu_top,flow/lib/detail_route.tcl,$(TOP),5_2_route)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/detail_route.tcl,$(TOP),5_2_route)
 
 $(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
-	$(call content_stamp,$(TOP)/5_2_route.def $(TOP_LAYOUT_COMMON) flow/lib/route_eco.tcl flow/mxu_top/eco.tcl \
+	$(call content_stamp,$(TOP)/5_2_route.def $(TOP_LAYOUT_COMMON) flow/lib/route_eco.tcl $(call top_flow,eco.tcl) \
 	  flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
-	$(call layout_stage,mxu_top,flow/lib/route_eco.tcl,$(TOP),5_3_eco)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/route_eco.tcl,$(TOP),5_3_eco)
 
 $(TOP)/finish.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call content_stamp,$(TOP)/5_3_eco.def $(TOP_LAYOUT_COMMON) flow/lib/finish.tcl,$(TOP_SETTINGS))
 
 $(TOP)/final.odb: $(TOP)/finish.stamp
-	$(call layout_stage,mxu_top,flow/lib/finish.tcl,$(TOP),final)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/finish.tcl,$(TOP),final)
 
 # GDS
 # The partitions' own GDS takes the place of their abstracts.
@@ -94,7 +94,7 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 # TIMING ON THE ROUTED TOP
 $(SIGNED_TOP)/final_timing_%.txt: export SIGNOFF_MODE = $*
 $(SIGNED_TOP)/final_timing_%.txt: $(SIGNED_TOP)/final.odb flow/lib/final_timing.tcl flow/lib/timing_report.tcl $(TOP_LAYOUT_COMMON)
-	$(call layout_stage,mxu_top,flow/lib/final_timing.tcl,$(SIGNED_TOP),final_timing_$*)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/final_timing.tcl,$(SIGNED_TOP),final_timing_$*)
 	@head -n 7 $@
 
 timing-top: $(SIGNED_TOP)/final_timing_func.txt $(SIGNED_TOP)/final_timing_shift.txt
@@ -103,20 +103,27 @@ timing-top: $(SIGNED_TOP)/final_timing_func.txt $(SIGNED_TOP)/final_timing_shift
 # Each level's parasitics from the router's extraction, and both levels
 # timed as one design in each mode.
 $(PART)/final.spef: $(PART)/final.odb flow/lib/parasitics.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,mxu_part,flow/lib/parasitics.tcl,$(PART),final_spef)
+	$(call layout_stage,$(PART_LEVEL),flow/lib/parasitics.tcl,$(PART),final_spef)
 
 $(SIGNED_TOP)/final.spef: $(SIGNED_TOP)/final.odb flow/lib/parasitics.tcl $(TOP_LAYOUT_COMMON)
-	$(call layout_stage,mxu_top,flow/lib/parasitics.tcl,$(SIGNED_TOP),final_spef)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/parasitics.tcl,$(SIGNED_TOP),final_spef)
 
-FLAT_INPUTS := $(SIGNED_TOP)/final.spef $(PART)/final.spef constraints/mxu_top.sdc constraints/sram_derates.sdc scripts/flat_timing.tcl
+FLAT_INPUTS := $(SIGNED_TOP)/final.spef $(PART)/final.spef $(TOP_SDC) constraints/sram_derates.sdc scripts/flat_timing.tcl \
+  scripts/flat_design.tcl
+
+# FLAT_SESSIONS lists the corners of each timer session, joined by commas.
+FLAT_SESSIONS ?= slow,fast
 
 $(BUILD)/flat_timing_%.txt: $(FLAT_INPUTS)
 	@echo "flat timing in $* in $@"
-	@FLAT_MODE=$* FLAT_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
+	@rm -f $@.part
+	@for corners in $(FLAT_SESSIONS); do \
+	  FLAT_CORNERS="$${corners//,/ }" FLAT_MODE=$* FLAT_REPORT=$@.$$corners FLAT_SDC=$(TOP_SDC) \
 	  FLAT_TOP_NETLIST=$(SIGNED_TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
 	  FLAT_TOP_SPEF=$(SIGNED_TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
-	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $(BUILD)/flat_timing_$*.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/flat_timing_$*.log; rm -f $@.part; exit 1; }
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $(BUILD)/flat_timing_$*_$$corners.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/flat_timing_$*_$$corners.log; rm -f $@.part; exit 1; }; \
+	  cat $@.$$corners >> $@.part; rm -f $@.$$corners; done
 	@mv $@.part $@
 
 $(BUILD)/flat_timing.txt: $(BUILD)/flat_timing_func.txt $(BUILD)/flat_timing_shift.txt
@@ -131,11 +138,11 @@ flat-timing: $(BUILD)/flat_timing.txt
 # in the functional mode at SS and FF on the routed top.
 PORT_CLOCK_GATES = $(shell sed -n 's/^set port_clock_gates {\(.*\)}.*/\1/p' flow/mxu_top/setup.tcl)
 
-$(SIGNED_TOP)/port_clock_paths.txt: $(SIGNED_TOP)/final.spef scripts/port_clock_paths.tcl constraints/mxu_top.sdc flow/mxu_top/setup.tcl
+$(SIGNED_TOP)/port_clock_paths.txt: $(SIGNED_TOP)/final.spef scripts/port_clock_paths.tcl $(TOP_SDC) flow/mxu_top/setup.tcl
 	@rm -f $@.part
 	@test -n "$(PORT_CLOCK_GATES)" || { echo "no port_clock_gates in flow/mxu_top/setup.tcl"; exit 1; }
 	@for corner in slow fast; do \
-	  PORT_MODE=func PORT_CORNER=$$corner PORT_GATES="$(PORT_CLOCK_GATES)" PORT_REPORT=$@.part \
+	  PORT_MODE=func PORT_CORNER=$$corner PORT_SDC=$(TOP_SDC) PORT_GATES="$(PORT_CLOCK_GATES)" PORT_REPORT=$@.part \
 	  PORT_NETLIST=$(SIGNED_TOP)/final.v PORT_SPEF=$(SIGNED_TOP)/final.spef PORT_PART_LIBERTY=$(PART_VIEWS)/mxu_part_$$corner.lib \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/port_clock_paths.tcl > $(SIGNED_TOP)/port_clock_paths_$$corner.log 2>&1 \
 	  || { tail -n 20 $(SIGNED_TOP)/port_clock_paths_$$corner.log; rm -f $@.part; exit 1; }; done
@@ -151,7 +158,7 @@ port-clock-paths: $(SIGNED_TOP)/port_clock_paths.txt
 # "Port budgets"); flat timing's hold is the check on the figure.
 $(BUILD)/part_input_arrivals.txt: $(FLAT_INPUTS) scripts/part_input_arrivals.tcl
 	@echo "partition input arrivals in $@"
-	@ARRIVAL_REPORT=$@.part FLAT_SDC=constraints/mxu_top.sdc \
+	@ARRIVAL_REPORT=$@.part FLAT_SDC=$(TOP_SDC) $(ARRIVAL_BUDGETS) \
 	  FLAT_TOP_NETLIST=$(SIGNED_TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
 	  FLAT_TOP_SPEF=$(SIGNED_TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/part_input_arrivals.tcl > $(BUILD)/part_input_arrivals.log 2>&1 \
@@ -170,11 +177,11 @@ TOP_VIEWS := $(SIGNED_TOP)/views
 TOP_LEF := $(TOP_VIEWS)/mxu_top.lef
 
 $(TOP_VIEWS)/views.stamp: $(SIGNED_TOP)/final.odb $(PART_LIBERTY) FORCE
-	$(call content_stamp,$(SIGNED_TOP)/final.def constraints/mxu_top.sdc flow/lib/block_views.tcl \
+	$(call content_stamp,$(SIGNED_TOP)/final.def $(TOP_SDC) flow/lib/block_views.tcl \
 	  $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib),$(TOP_SETTINGS) $(LAYOUT_VERSION))
 
 $(TOP_VIEWS)/mxu_top.sdc: $(TOP_VIEWS)/views.stamp
-	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' constraints/mxu_top.sdc > $@
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' $(TOP_SDC) > $@
 
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_NAME = mxu_top_$*
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_CELL = mxu_top
@@ -185,7 +192,7 @@ $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_SDC = $(TOP_VIEWS)/mxu_top.sdc
 $(TOP_VIEWS)/mxu_top_%.lib: export VIEW_LIB = $@
 $(TOP_VIEWS)/mxu_top_slow.lib: export VIEW_LEF = $(TOP_LEF)
 $(TOP_VIEWS)/mxu_top_%.lib: $(TOP_VIEWS)/mxu_top.sdc
-	$(call layout_stage,mxu_top,flow/lib/block_views.tcl,$(TOP_VIEWS),mxu_top_$*)
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/block_views.tcl,$(TOP_VIEWS),mxu_top_$*)
 
 $(TOP_LEF): $(TOP_VIEWS)/mxu_top_slow.lib
 	@test -f $@
@@ -212,7 +219,7 @@ HOLD_CELLS := $(BUILD)/checks/hold_cells
 hold-cells:
 	@mkdir -p $(HOLD_CELLS)
 	@python3 scripts/delay_cells.py --netlist $(PART)/final.v --top mxu_part --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --power $(SIGNOFF_OUT)/mxu_part/power/instances.tsv > $(HOLD_CELLS)/mxu_part.txt \
+	  --power $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_part)/power/instances.tsv > $(HOLD_CELLS)/mxu_part.txt \
 	  || { cat $(HOLD_CELLS)/mxu_part.txt; exit 1; }
 	@python3 scripts/delay_cells.py --netlist $(SIGNED_TOP)/final.v --top mxu_top --lef $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) \
 	  --power $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/power/instances.tsv > $(HOLD_CELLS)/mxu_top.txt \
@@ -246,7 +253,7 @@ define handoff_arrival
 @mkdir -p $(HANDOFF_WORK)
 @ARRIVAL_LEVEL=$(1) ARRIVAL_MODE=$(call handoff_mode,$*) ARRIVAL_NETLIST=$(2) ARRIVAL_LIBERTY="$(3)" \
   ARRIVAL_SPEF=$(SIGNOFF_OUT)/$(SIGNOFF_RUN_$(1))/parasitics/$(SPEF_$(call handoff_corner,$*)).spef \
-  ARRIVAL_SDC=constraints/$(1).sdc ARRIVAL_REPORT=$@.part \
+  ARRIVAL_SDC=$(SDC_$(1)) ARRIVAL_REPORT=$@.part \
   sta -no_splash -exit -threads $(FLOW_THREADS) scripts/clock_arrival.tcl > $(HANDOFF_WORK)/$(1)_$*_arrival.log 2>&1 \
   || { tail -n 20 $(HANDOFF_WORK)/$(1)_$*_arrival.log; rm -f $@.part; exit 1; }
 @mv $@.part $@
@@ -255,17 +262,17 @@ endef
 $(SIGNOFF_OUT)/%/report.json:
 	@echo "no sign-off run of $* in $(SIGNOFF_OUT): run make signoff first"; exit 1
 
-$(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb constraints/mxu_part.sdc constraints/sram_derates.sdc \
-  scripts/clock_arrival.tcl $(SIGNOFF_OUT)/mxu_part/report.json
+$(HANDOFF_WORK)/mxu_part_%.arrival: $(PART)/final.odb $(PART_SDC) constraints/sram_derates.sdc \
+  scripts/clock_arrival.tcl $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_part)/report.json
 	$(call handoff_arrival,mxu_part,$(PART)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY))
 
-$(HANDOFF_WORK)/mxu_top_%.arrival: $(SIGNED_TOP)/final.odb constraints/mxu_top.sdc scripts/clock_arrival.tcl \
+$(HANDOFF_WORK)/mxu_top_%.arrival: $(SIGNED_TOP)/final.odb $(TOP_SDC) scripts/clock_arrival.tcl \
   $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
 	$(call handoff_arrival,mxu_top,$(SIGNED_TOP)/final.v,$(CORNER_LIBERTY_$(call handoff_corner,$*)) $(MACRO_LIBERTY) \
 	  $(PART_VIEWS)/mxu_part_$(call handoff_corner,$*).lib)
 
 $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.arrival scripts/handoff_sdc.py
-	@python3 scripts/handoff_sdc.py --sdc constraints/$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)).sdc \
+	@python3 scripts/handoff_sdc.py --sdc $(SDC_$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*))) \
 	  --mode $(word 3,$(subst _, ,$*)) --corner $(word 4,$(subst _, ,$*)) --arrivals $< --output $@
 
 # handoff_level LEVEL, FOLDER, LEF, LIBERTY FOLDER
@@ -286,19 +293,36 @@ endef
 # timed from it alone. Any warning fails it but the kit Liberty's own.
 HANDOFF_READ := $(BUILD)/handoff_read
 
-# The set is compared with release 1.1's, from run 10, so that the record
-# says which files chip integration must replace. SPEF and GDS carry the date
-# they were written, so the comparison leaves the dates out.
+# Release 1.2's set is compared with release 1.1's, from run 10, so that the
+# record says which files chip integration must replace. SPEF and GDS carry
+# the date they were written, so the comparison leaves the dates out. A
+# grade's set must drop in where release 1.2's stands: its LEF pins and
+# outlines are compared with release 1.2's set, which comes first.
 HANDOFF_BEFORE := runs/10_handoff_content.sha256
+ifeq ($(GRADE),)
+HANDOFF_TOP_GDS := gds-eco
+define handoff_compare
+@python3 scripts/handoff_changes.py --before $(HANDOFF_BEFORE) --after $(HANDOFF) > $(HANDOFF_WORK)/CHANGES.txt \
+  || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
+@mv $(HANDOFF_WORK)/CHANGES.txt $(HANDOFF)/CHANGES.txt
+endef
+else
+HANDOFF_TOP_GDS := gds-top
+define handoff_compare
+@test -d $(RELEASE_HANDOFF) || { echo "no release 1.2 hand-off in $(RELEASE_HANDOFF): run make handoff"; exit 1; }
+@for level in mxu_part mxu_top; do python3 scripts/lef_pins.py --before $(RELEASE_HANDOFF)/$$level/$$level.lef \
+  --after $(HANDOFF)/$$level/$$level.lef || exit 1; done > $(HANDOFF_WORK)/CHANGES.txt \
+  || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
+@mv $(HANDOFF_WORK)/CHANGES.txt $(HANDOFF)/CHANGES.txt
+endef
+endif
 
-handoff: gds-part views-part gds-eco views-top $(HANDOFF_SDC)
+handoff: gds-part views-part $(HANDOFF_TOP_GDS) views-top $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF) $(HANDOFF_READ)
 	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
 	$(call handoff_level,mxu_top,$(SIGNED_TOP),$(TOP_LEF),$(TOP_VIEWS))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@python3 scripts/handoff_changes.py --before $(HANDOFF_BEFORE) --after $(HANDOFF) > $(HANDOFF_WORK)/CHANGES.txt \
-	  || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
-	@mv $(HANDOFF_WORK)/CHANGES.txt $(HANDOFF)/CHANGES.txt
+	$(call handoff_compare)
 	@echo "hand-off in $(HANDOFF):"; ls $(HANDOFF)/mxu_part $(HANDOFF)/mxu_top
 	@mkdir -p $(HANDOFF_READ)
 	@for level in mxu_part mxu_top; do for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -313,12 +337,17 @@ handoff: gds-part views-part gds-eco views-top $(HANDOFF_SDC)
 	done; done; done
 	@cat $(HANDOFF_READ)/*.txt | tee $(HANDOFF_READ)/summary.txt
 	@cat $(HANDOFF)/CHANGES.txt
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=900 handoff
+endif
 
 .PHONY: views-top delay-cells-top hold-cells part-input-arrivals port-clock-paths handoff
 
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of
 # the floorplan.
+# The grade has the same grid and pads, so it reads the same file.
+ifeq ($(GRADE),)
 signoff/mxu_top.power.toml: $(TOP)/2_floorplan.odb
 	@{ echo "# Generated by 'make power-sources-top' from the top's floorplan; do not edit."; \
 	  echo "[power]"; cat $(SIGNED_TOP)/power_sources.toml; } > $@.part
@@ -327,6 +356,7 @@ signoff/mxu_top.power.toml: $(TOP)/2_floorplan.odb
 	@mv $@.part $@
 
 power-sources-top: signoff/mxu_top.power.toml
+endif
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_floorplan.odb

@@ -1,0 +1,1 @@
+source flow/mxu_part/eco.tcl

@@ -1,0 +1,1 @@
+source flow/mxu_top/grid.tcl

@@ -126,7 +126,7 @@ $(PART)/3_2_detail.odb: $(PART)/detail.stamp
 	$(call layout_stage,$(PART_LEVEL),flow/lib/detail_place.tcl,$(PART),3_2_detail)
 
 $(PART)/cts.stamp: $(PART)/3_2_detail.odb FORCE
-	$(call content_stamp,$(PART)/3_2_detail.def $(LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/lib/crossing_loads.tcl $(call part_flow,clock.tcl) \
+	$(call content_stamp,$(PART)/3_2_detail.def $(LAYOUT_COMMON) flow/lib/clock_tree.tcl $(call part_flow,clock.tcl) \
 	  flow/lib/timing_report.tcl,$(KIT_SETTINGS))
 
 $(PART)/4_cts.odb: $(PART)/cts.stamp

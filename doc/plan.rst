@@ -1245,23 +1245,26 @@ The grade is a second implementation of both levels at 1.111 ns (900 MHz) at
 SS, for a product that needs a faster block in the same slot. Its function is
 release 1.2's, from the patched sources that make already builds, and it keeps
 release 1.2's outline, die sizes, channels, pins and pin order, so that it
-drops in where release 1.2 stands. Everything else in the specification holds
-as for release 1.2: the port budgets in absolute terms, the uncertainties and
-derates, the shift mode and ``ring_clk`` at 100 MHz, the SLVT share, the IR
-drop shares at the grade's power, full scan with chains of at most 300, the
-latencies in cycles and the throughput. The grade builds in ``build/g900``
-with its own constraints (``constraints/mxu_part_900.sdc`` and
-``constraints/mxu_top_900.sdc``) and level settings (``flow/mxu_part_900``,
-``flow/mxu_top_900``), which take release 1.2's and change only what this
-section names. Release 1.2 keeps its own build and files.
+drops in where release 1.2 stands. The port budgets keep their absolute
+values, and the uncertainties, derates, shift mode, ``ring_clk``, SLVT share,
+IR drop shares, scan rules, latencies and throughput are as for release 1.2.
+The partition's minimum input delays are the one budget that changes (below).
+The grade builds in ``build/g900`` (``make GRADE=900``) with its own
+constraints (``constraints/mxu_part_900.sdc``, ``constraints/mxu_top_900.sdc``)
+and level settings (``flow/mxu_part_900``, ``flow/mxu_top_900``), which take
+release 1.2's and change only what this section names. Its sign-off
+configurations, ``signoff/mxu_part_900.toml`` and ``signoff/mxu_top_900.toml``,
+include the locked limits, whose 1.25 ns is the longest period allowed, and
+add a goal that holds the period figure at 1.111 ns. Release 1.2 keeps its
+own build and files.
 
 First timing
 ~~~~~~~~~~~~
 
 We timed release 1.2's routed layouts at 1.111 ns with the grade's
 constraints, flat across both levels (``scripts/path_endpoints.tcl`` and
-``scripts/path_classes.py``; setup at SS, hold at FF) and the partition alone.
-The classes that fail:
+``scripts/path_classes.py``, both corners in one session, setup at SS and
+hold at FF) and the partition alone. The classes that fail:
 
 .. list-table::
    :header-rows: 1
@@ -1273,19 +1276,22 @@ The classes that fail:
    * - ring-to-core crossing (``word_address`` to the read data)
      - 71
      - -82.5 ps
-     - 830 ps of the ring's hold delay cells stand between the ring register
-       and the register block's read decode
+     - 847.5 ps of the ring's hold delay cells stand between the ring
+       register and the register block's read decode, which hangs at the end
+       of the chain
    * - delay line to alignment
      - 3
      - -79.8 ps
-     - the alignment adder is a ripple chain of 15 full adders (620 ps),
-       mapped for 1.25 ns, and 27 ps of clock skew against it
+     - 310 ps of shift select from a launch flop of fanout 14, then a ripple
+       chain of 14 full adders (620 ps), mapped for 1.25 ns, and 27 ps of
+       clock skew against it
    * - partition rescale (stage-2 product)
      - 192
      - -61.7 ps
-     - a carry chain of full adders and majority cells, mapped for 1.25 ns
+     - a carry chain of full adders and majority cells after a select net of
+       fanout 37, mapped for 1.25 ns
    * - partition column sums (``table_entry`` and ``u_products.index`` to
-       ``column_sum``)
+       ``column_sum``, which overlap)
      - 152 and 88
      - -54.5 and -53.5 ps (-78.7 ps in the partition alone)
      - the LUT product's adder tree, mapped for 1.25 ns
@@ -1296,8 +1302,9 @@ The classes that fail:
    * - top input ports (``res_ready`` to the collector's fill count)
      - 2
      - -24.6 ps
-     - the port's 135 ps of hold delay (its minimum input delay is 0) in
-       series with a four-adder count
+     - 186 ps of hold delay (the port buffer is itself a delay cell, for a
+       minimum input delay of 0) in series with a four-adder count, and the
+       port's reference clock 97 ps after the count register's clock
    * - partition inputs, hold at the grade's minimum input delay
      - (partition alone)
      - -5.9 ps at FF
@@ -1305,46 +1312,61 @@ The classes that fail:
        (below)
 
 The SRAM paths pass: read setup +594.8 ps and write setup +522.7 ps at SS in
-the partition alone, with hold as at 800 MHz. Two SRAM clock leads at SS are
-over the 75 ps bound (81.3 and 75.5 ps), as on release 1.1. Hold is positive
-everywhere in both modes (worst +7.3 ps at FF, a ring scan link). The port
-paths of the top other than ``res_ready`` pass, and no path between the
-levels fails.
+the partition alone. Two SRAM clock leads at SS are over the 75 ps bound
+(81.3 and 75.5 ps), as on release 1.1. Flat hold at FF is positive in both
+modes (worst +7.3 ps, a ring scan link). No path between the levels fails.
 
 Fixes
 ~~~~~
 
 Each class is fixed at its cause, cheapest first.
 
-- Synthesis at the grade's clock. The adder chains of the rescale, the
-  column sums, the accumulators, the alignment and the fill count were mapped
-  to meet 1.25 ns, and synthesis maps them for the clock that it is given. Both
-  levels are synthesised from the grade's constraints. The partition's
-  estimate then meets 1.111 ns with 6 ps to spare, and the placed partition
-  has +33.1 ps of setup slack on an ideal clock, against +42.5 ps for release
-  1.2 at 1.25 ns. No RTL change is needed, since no class shows more logic
-  depth than the grade's clock allows once mapped for it.
-- Crossing loads ahead of the hold chains. After hold repair behind the tree,
-  every load on a hold chain that no hold check reaches and some setup check
-  does is taken off the chain and put on the chain's head
-  (``flow/lib/crossing_loads.tcl``). These are the register block's decodes
-  of the ring's transfer word. Their paths lose the 830 ps of delay cells, and
-  the ring registers keep their hold delay.
+- Synthesis at the grade's clock. The adder chains were mapped to meet
+  1.25 ns, and synthesis maps them for the clock that it is given, so both
+  levels are synthesised from the grade's constraints. No RTL change is
+  planned: an adder that still failed after repair would get a
+  parallel-prefix form inside its stage, as the grade's own patch.
+- The merged view of the flow. The flow times one view in which the scan
+  enables are free, and there the enables' paths to the ring and to the far
+  partitions missed their 100 ps budget by 240 ps at 1.111 ns. Setup repair
+  then stalled on them and left the alignment adder and the reset pin's wire
+  unrepaired. No sign-off mode times the enables, which are static in both, so
+  the grade's merged view bounds their paths at the 6 ns of a shift cycle
+  (``set_max_delay``, merged view only).
+- Port hold. The flow times both corners in one session, where the port
+  budgets' reference register sits up to 27 ps off the fast corner's mean
+  arrival. Its hold repair then left the activation inputs at +2 ps against
+  the one-corner reference that sign-off uses. The merged view gives the
+  stream inputs 20 ps less minimum input delay, so that the flow repairs them
+  with that margin. Flat timing of the grade runs one corner a session.
 - SRAM clock leads. The tree chooses each SRAM's clock feed within 65 ps of
   lead at SS, 10 ps inside the 75 ps bound, because the two leads over it grew
   by up to 6 ps from the tree to the routed partition. ``make sram-paths``
-  fails the grade on a lead over 75 ps.
-- SLVT, sizing and buffering stay with the flow's repair, inside the 35%
-  share of each level. Useful skew is not used, since no class needs it.
+  fails the grade on a lead over 75 ps, and reports read and write hold at
+  SS and FF.
+- The outline. The grade's own cell area would take one more row in the
+  partition and so a taller top, so both levels keep release 1.2's rows and
+  core width by setting.
+- SLVT, sizing and buffering stay with the flow's repair. The target checks
+  fail a level over 35% SLVT.
+- Useful skew is not used, since no class needs it.
 
-The ring-to-core crossing stays bounded by one core period, now 1,111 ps. The
-ring holds the transfer word from the edge that raises the request until the
-acknowledge returns, and the request reaches the core through a two-flop
-synchroniser, whose second stage rises no earlier than one core period after
-the request could first be captured. The register block takes the word at the
-edge after that. A word that settles within one core period has therefore
-settled before the core can see the request, as at 800 MHz, with one more
-period in hand. The bound is not widened.
+The crossing class had a fix of its own at first: a step after hold repair
+that moved every load with no hold check to the head of its hold chain. On
+the grade's top it moved nothing, because the new netlist's read decode does
+not hang behind the chains, and a review found that such a general rule could
+strip hold delay that another mode or corner needs. It was removed.
+
+The ring-to-core crossing stays bounded by one core period, now 1,111 ps, and
+so does the core-to-ring direction (the read data and the acknowledge). The
+ring node launches the transfer word and raises the request on the same
+falling ``ring_clk`` edge and holds the word until the acknowledge returns.
+The request reaches the core through a two-flop synchroniser, and the
+register block takes the word only at the edge after the second stage rises,
+at least two core periods after the request could first be captured. A word
+that settles within one core period has therefore settled with a period in
+hand, as at 800 MHz. The bound is not widened. The synchronisers' MTBF at
+1.111 ns has not been computed.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1352,59 +1374,84 @@ Partition port budgets
 The maximum budgets stay at 500 ps for inputs and 700 ps for outputs, in
 absolute terms, since the channel stages' wire does not shrink with the
 period. The partition then keeps 1,111 - 500 - 30 = 581 ps from an input pin
-to its register and 381 ps from its register to an output pin. The minimum
-input delay of release 1.2 (5 ps) was not met at the top's drivers (-2.8 ps at
-``pr_rd`` at FF, and -9.8 ps at a scan input at SS, against a budget of 0),
-so the grade takes -10 ps for the data inputs and -20 ps for the scan inputs,
-and the partition repairs hold against them. ``make part-input-arrivals``
-measures both sides on the grade's layouts: the earliest arrival at each
-partition input against the minimum budget at FF and SS, and the latest
-against the maximum budget at SS.
+to its register and 381 ps from its register to an output pin, both counted
+from the registers' mean clock arrival, less clock-to-output and setup. The
+minimum input delay of release 1.2 (5 ps) was not met at the top's drivers
+there (-2.8 ps at ``pr_rd`` at FF, and -9.8 ps at a scan input at SS against a
+budget of 0), so the grade takes -10 ps for the data inputs and -20 ps for the
+scan inputs, and the partition repairs hold against them. ``make
+part-input-arrivals`` measures the grade's layouts at both sides and fails
+on a miss: the earliest arrival at each partition input against its minimum at
+FF and SS, the latest at a data input against 500 ps at SS, and the latest
+output arrival that the top still takes against 1,111 - 700 = 411 ps.
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2's change needed 26 cells at one place: four OR4, three AND4, two
-AND3, three AND2, two OR2, an AO21, an OA21, an OAI22, a NOR2, a NOR3, three
-inverters and two scan flops. A spare group holds 18 cells and a tie cell:
+Release 1.2's change took 24 cells at one place, and two delay cells: four
+OR4, three AND4, three AND2, two OR2, two AND3, an AO21, an OA21, an OAI22, a
+NOR2, a NOR3, three inverters and two scan flops. A spare group holds 22
+cells and a tie-low cell:
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Count
-   * - SDFHx1 (scan flop)
-     - 2
-   * - OR4x1, AND4x1, OA21x2, NOR3x1, XOR2x1, BUFx2
-     - 1 each
-   * - AND3x1, AO21x1, NOR2x1, NAND2x1, INVx2
+   * - SDFHx1 (scan flop), OR4x1, AND4x1, AND2x2, INVx2
      - 2 each
-   * - TIELOx1
+   * - OR2x2, OAI22x1, NOR3x1, AO21x1, AND3x1, NOR2x1, OA21x2, NAND2x1,
+       XOR2x1, BUFx2, TIEHIx1
+     - 1 each
+   * - TIELOx1 (the group's tie)
      - 1
 
-Two neighbouring groups give 36 cells, which cover a change of that size with
-gates of one or two levels of logic. The groups sit at the middle of tiles of
-about 21 um over each level's standard-cell area, so that every point of it
-lies within 20 um of a group:
+Two neighbouring groups hold every cell of that change, with the buffers for
+its hold delay and a tie-high for inputs held at one. The groups are LVT and
+sit at the middle of tiles of about 21 um over each level's standard-cell
+area, and every point of that area lies within 20 um of a group's centre in
+a straight line (about 28 um along a route):
 
 - the partition: 12 groups over the datapath between the SRAM columns, and
-  four under each SRAM column beside the scale SRAM, 20 groups and 360 cells
+  four under each SRAM column beside the scale SRAM, 20 groups and 440 cells
   in each copy
 - the top: six groups in the centre fence and one in each channel stage's
-  fence, 10 groups and 180 cells
+  fence, 10 groups and 220 cells
 
 A group takes the free stretch of three rows nearest its point after the first
 placement, and stays FIRM there. Its tie cell drives every gate input and the
-flops' D pins, the gate outputs are open, and the gates, the tie cell and its
-net are kept from every optimisation. The flops are not, because the tree
-builder must connect them: they hang on the core clock (at the top, on the tap
-of the fence that they stand in), take ``scan_en`` and join the chains at
-stitching like any other flop, so scan stays full and the shift test reaches
-them. A metal-only change takes a group's inputs off the tie net and its
-outputs onto the new loads. ``scripts/spare_cells.py`` lists the groups of a
-routed layout by kind and place and fails on a missing or broken group, a
-loaded output, an untied input or a point of the area further than 20 um from
-every group.
+flops' D pins (49 pins, within the tie cell's load limits), the gate
+outputs are open, and the gates, the tie cells and the tie net are kept from
+every optimisation. The flops are not, because the tree builder must connect
+them. They hang on the ungated core clock (at the top, on the tap of the fence
+that they stand in), take ``scan_en`` and join the chains at stitching like
+any other flop, so scan stays full, no chain grows past 300 and the shift test
+reaches them. A flop for a gated or a ring-clock register cannot be made from
+them in metal alone.
+
+A metal-only change on the grade takes a group's inputs off the tie net and
+its outputs onto their loads, routes those nets again, and keeps every cell
+where it is. It follows release 1.2's ECO form: a patch in ``eco/``, a script
+on the routed database, and its own sign-off configuration with the same
+limits and a ``[frozen]`` table, then re-extraction and timing at 1.111 ns.
+``scripts/spare_cells.py`` lists the groups of a routed layout by kind and
+place and fails on a missing or broken group, a loaded output, an untied
+input, a spare flop off the clock or a point of the area further than 20 um
+from every group.
+
+The locked testbench
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench's ring run presents its first access after its own reset of
+both domains eight core cycles after ``rst_n`` rises. At 1.111 ns that lands on
+the second ``ring_clk`` edge after ``ring_rst_n`` rises, which the
+specification and the bench's own checks count as lost, so the design drops
+it and the run waits for an answer. The run fails the same way with release
+1.1's RTL at 1.2, 1.1 and 1.0 ns and passes at 1.25 and 1.15 ns. The bench is
+locked for this job, so the ring run and the checks that need it (the gate
+simulations of it, coverage and mutants) stand as open items of the grade.
+Release 1.2's configuration runs the same RTL's bench, coverage and mutants at
+1.25 ns.
 
 Checks the project writes
 -------------------------

@@ -64,7 +64,7 @@ def main():
                     slack = float(row["slack_ps"])
                 except (KeyError, ValueError):
                     sys.exit(f"error: {table}: unreadable row {row}")
-                entry = summary[(mode, row["check"], classify(row))]
+                entry = summary[(mode, row["check"], row["corner"], classify(row))]
                 entry["near"] += 1
                 if slack < 0:
                     entry["failing"] += 1
@@ -73,9 +73,11 @@ def main():
                     entry["path"] = f"{row['start']} -> {row['end']}"
     if rows == 0:
         sys.exit("error: no endpoints read")
-    print(f"{'mode':6} {'check':6} {'class':40} {'failing':>8} {'near':>6} {'worst_ps':>9}  worst path")
-    for (mode, check, name), entry in sorted(summary.items(), key=lambda item: (item[0][0], item[0][1], item[1]["worst"])):
-        print(f"{mode:6} {check:6} {name:40} {entry['failing']:8d} {entry['near']:6d} {entry['worst']:9.1f}  {entry['path']}")
+    print(f"{'mode':6} {'check':6} {'corner':6} {'class':40} {'failing':>8} {'near':>6} {'worst_ps':>9}  worst path")
+    for (mode, check, corner, name), entry in sorted(summary.items(),
+                                                     key=lambda item: (item[0][:3], item[1]["worst"])):
+        print(f"{mode:6} {check:6} {corner:6} {name:40} {entry['failing']:8d} {entry['near']:6d} {entry['worst']:9.1f}  "
+              f"{entry['path']}")
 
 
 if __name__ == "__main__":

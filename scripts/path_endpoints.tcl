@@ -1,12 +1,13 @@
 # Every endpoint within PATHS_SLACK_PS of failing on the flat design, with its
 # worst path's start, clocks and slack: setup at the slow corner and hold at
-# the fast one. scripts/path_classes.py sorts them into the plan's classes.
+# the fast one, or both at each corner of the session. scripts/path_classes.py
+# sorts them into the plan's classes.
 source scripts/flat_design.tcl
 
 set slack_limit $::env(PATHS_SLACK_PS)
 set table [open $::env(PATHS_TABLE) w]
 puts $table "check\tcorner\tslack_ps\tstart\tend\tstart_clock\tend_clock"
-foreach {kind check corner} {max setup slow min hold fast} {
+foreach {kind check corner} {max setup slow min hold slow max setup fast min hold fast} {
   if {$corner ni $flat_corners} {
     continue
   }

@@ -62,14 +62,19 @@ equivalence-top: $(TOP_EQUIVALENCE)/passed
 
 # SIGN-OFF OF THE GRADE
 # Both levels from the patched sources to GDS, the project's scripts on
-# them, and the sign-off command on each level.
+# them, and the sign-off command on each level. Each level is judged even
+# when the other fails, and the step fails at the end.
 signoff-grade: gds-part views-part gds-top timing-top sram-paths check-part check-top check-top-routed \
   scan-shift-part scan-shift-top reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
   part-input-arrivals port-clock-paths equivalence-part equivalence-top spare-cells path-classes pictures
-	signoff run signoff/mxu_part_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/mxu_top_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory GRADE=$(GRADE) ir-split
-	$(MAKE) --no-print-directory GRADE=$(GRADE) hold-cells
+	@failed=0; \
+	  for level in mxu_part mxu_top; do \
+	    echo "signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	    signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory GRADE=$(GRADE) ir-split || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory GRADE=$(GRADE) hold-cells || failed=$$((failed + 1)); \
+	  if [ $$failed -gt 0 ]; then echo "the grade's sign-off: $$failed steps failed"; exit 1; fi
 
 .PHONY: spare-cells path-classes equivalence-top signoff-grade
 

@@ -16,9 +16,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
-foreach script [expr {[info exists after_hold_repair] ? $after_hold_repair : {}}] {
-  source $script
-}
 detailed_placement
 check_placement -verbose -report_file_name $results/4_cts_placement.txt
 

@@ -241,11 +241,12 @@ stop_on {$stitched != [llength $flops]} \
   "[expr {[llength $flops] - $stitched}] scan flops are on a clock that no chain takes"
 
 # UNUSED TIES
-# Tie cells left without loads are removed, with their nets.
+# Tie cells left without loads are removed, with their nets. Spare tie cells
+# are kept.
 set removed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match TIE* $master]} {
+  if {![string match TIE* $master] || [$inst isDoNotTouch]} {
     continue
   }
   set loads 0

@@ -59,15 +59,21 @@ proc core_width_for {core_height} {
 set top_bottom [snap_down $channel_height $part_grid]
 set column_height [expr {4 * [microns [[$db findMaster fakeram7_128x64] getHeight]] + 3 * $macro_gap_y}]
 set core_rows [expr {int(ceil($column_height / $row_height))}]
+if {[info exists outline_core_rows]} {
+  set core_rows $outline_core_rows
+}
 while 1 {
   set core_height [expr {$core_rows * $row_height}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   set core_width [core_width_for $core_height]
+  if {[info exists outline_core_width]} {
+    set core_width $outline_core_width
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set centre_width [snap_up [expr {($centre_cell_area + $centre_hold_area) / $centre_utilisation / $die_height}] $site_width]
   set top_height [snap_down [expr {$top_bottom + $die_height + $channel_height}] $row_height]
   set top_width [expr {$gap_count * $part_gap + $part_count * ($die_width + $part_grid) + $centre_width}]
-  if {$top_width <= $die_aspect * $top_height} {
+  if {[info exists outline_core_rows] || $top_width <= $die_aspect * $top_height} {
     break
   }
   incr core_rows

@@ -40,7 +40,7 @@ $(TOP)/3_2_detail.odb: $(TOP)/detail.stamp
 	$(call layout_stage,$(TOP_LEVEL),flow/lib/detail_place.tcl,$(TOP),3_2_detail)
 
 $(TOP)/cts.stamp: $(TOP)/3_2_detail.odb FORCE
-	$(call content_stamp,$(TOP)/3_2_detail.def $(TOP_LAYOUT_COMMON) flow/lib/clock_tree.tcl flow/lib/crossing_loads.tcl \
+	$(call content_stamp,$(TOP)/3_2_detail.def $(TOP_LAYOUT_COMMON) flow/lib/clock_tree.tcl \
 	  $(call top_flow,clock.tcl) flow/lib/timing_report.tcl,$(TOP_SETTINGS))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp

@@ -341,6 +341,7 @@ endif
 # RELEASE 1.2
 include eco/rules.mk
 include eco/tests.mk
+include tests/mutants.mk
 
 # CHECKS
 include tests/checks.mk

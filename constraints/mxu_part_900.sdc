@@ -50,13 +50,13 @@ set output_budget 700
 
 # An input changes at the earliest after a top register's clock-to-output
 # and its channel stage's wire. On release 1.2 that came 2.8 ps before the
-# partition registers' mean arrival at the fast corner, at pr_rd, and the
-# scan inputs up to 9.8 ps before (scripts/part_input_arrivals.tcl), so the
-# grade takes its budgets below those figures and below the grade's own,
-# which make part-input-arrivals measures on its layouts. The partition
-# repairs hold against them, and flat hold across both levels checks them.
+# partition registers' mean arrival at the fast corner, at pr_rd, so the
+# grade takes -10 ps. The scan inputs come straight from the top's scan
+# ports, which reached the partitions' first flops 37.4 ps before the mean on
+# the grade's layouts, so they take -45 ps. The partition repairs hold
+# against both, and make part-input-arrivals and flat hold check them.
 set input_min -10
-set scan_input_min -20
+set scan_input_min -45
 
 # WEIGHT-ROW LOAD
 set_input_delay {*}$outside -max $input_budget [get_ports wl_*]

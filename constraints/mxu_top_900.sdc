@@ -82,30 +82,31 @@ set_false_path -hold -from [get_ports rst_n]
 # Ring reset pin, no hold check: the pin may change at any time against ring_clk
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# STREAM INPUT HOLD
+# INPUT HOLD
 # The flow times both corners in one session, where the budgets' reference
-# register sits up to 27 ps off the fast corner's mean arrival, and its hold
+# register sits up to 27 ps off the fast corner's mean arrival. Its hold
 # repair then left the activation inputs at +2 ps against sign-off's
-# reference. The merged view gives the stream inputs 20 ps less minimum
-# delay, so that the flow repairs them with that margin; sign-off's modes
-# keep 0.
-set stream_input_min [dict get {merged -20 func 0 shift 0} $mode]
+# reference, and the scan inputs at -10 ps into the partitions' first flops
+# in flat timing. The merged view gives the stream and scan inputs 20 ps less
+# minimum delay, so that the flow repairs them with that margin; sign-off's
+# modes keep 0.
+set input_hold_min [dict get {merged -20 func 0 shift 0} $mode]
 
 # WEIGHTS IN
 set_input_delay {*}$outside -max 550 [get_ports {wt_valid wt_data* wt_last}]
-set_input_delay {*}$outside -min $stream_input_min [get_ports {wt_valid wt_data* wt_last}]
+set_input_delay {*}$outside -min $input_hold_min [get_ports {wt_valid wt_data* wt_last}]
 set_output_delay {*}$outside -max 550 [get_ports wt_ready]
 set_output_delay {*}$outside -min 0 [get_ports wt_ready]
 
 # ACTIVATIONS IN
 set_input_delay {*}$outside -max 500 [get_ports {act_valid act_data* act_last act_tile_end}]
-set_input_delay {*}$outside -min $stream_input_min [get_ports {act_valid act_data* act_last act_tile_end}]
+set_input_delay {*}$outside -min $input_hold_min [get_ports {act_valid act_data* act_last act_tile_end}]
 set_output_delay {*}$outside -max 500 [get_ports act_ready]
 set_output_delay {*}$outside -min 0 [get_ports act_ready]
 
 # RESULTS OUT
 set_input_delay {*}$outside -max 450 [get_ports res_ready]
-set_input_delay {*}$outside -min $stream_input_min [get_ports res_ready]
+set_input_delay {*}$outside -min $input_hold_min [get_ports res_ready]
 set_output_delay {*}$outside -max 450 [get_ports {res_valid res_data* res_last}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data* res_last}]
 
@@ -142,7 +143,7 @@ for {set chain 0} {$chain < 148} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports $core_scan_in]
-set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$outside -min $input_hold_min [get_ports $core_scan_in]
 set_output_delay {*}$outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 

@@ -590,3 +590,159 @@ confirmed the RTL and the gate table. The figures are from run 11.
      - note
      - Measured.
      - Sign-off's frozen check and goals.
+
+Review of the 900 MHz grade
+---------------------------
+
+The grade re-implements both levels at 1.111 ns (the plan's section "900 MHz
+grade"). A reviewer who had only the requirements, the first version of that
+section and the first timing report of release 1.2's layouts at 1.111 ns read
+the plan before the grade's layouts were judged. Seventeen findings came out.
+The section was revised for them, and the figures are from run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - G1
+     - Synthesis at the grade's clock is claimed to fix the adder chains
+       without a run that shows it, and the top's classes have no figures.
+     - must fix
+     - Both levels were synthesised, placed and routed at 1.111 ns. Flat
+       timing of the grade's layouts, one corner a session, has no setup
+       endpoint within 50 ps of failing in either mode, so every first-timing
+       class passes, the alignment adder and ``res_ready`` among them. No RTL
+       change was needed; a parallel-prefix adder stays the named fallback.
+     - ``make GRADE=900 path-classes`` and sign-off's slack check of both
+       levels (run 13).
+   * - G2
+     - ``res_ready``'s reference clock stands 97 ps after the count
+       register's clock, and nothing removes its hold delay.
+     - must fix
+     - Port budgets count from the registers' mean arrival, so a register
+       clocked ahead of the mean loses that time on an input. The class passes
+       on the grade's top. Port hold is repaired in the flow with 20 ps of
+       margin, because the flow's two-corner session misplaces the reference
+       at FF.
+     - Sign-off's slack check of the top at SS and FF, and the flat path
+       classes.
+   * - G3
+     - The crossing-load step could strip hold delay that another mode or
+       corner needs, and may move nothing.
+     - must fix
+     - It moved nothing on the grade's top, whose read decode does not hang
+       behind the ring's hold chains, and it was removed. The crossing passes
+       at its one-period bound.
+     - The flow's log of the grade's top, and sign-off's slack and crossings
+       checks.
+   * - G4
+     - The crossing argument holds only if word and request leave on the
+       same edge; the return direction and the synchronisers' MTBF are not
+       given.
+     - should fix
+     - The ring node loads the word and raises the request in one always
+       block on the falling ``ring_clk`` edge (``take``), and the register
+       block loads the word at the edge after the second synchroniser stage.
+       The core-to-ring direction keeps the same one-period bound. The MTBF
+       was not computed.
+     - Sign-off's crossings and exceptions checks; the plan's section.
+   * - G5
+     - Shortening the SRAM clock leads costs write and address hold at FF.
+     - should fix
+     - ``make sram-paths`` reports every macro's lead and read and write
+       hold at SS and FF on the routed partition and fails a lead over 75 ps.
+     - ``make GRADE=900 sram-paths`` (run 13).
+   * - G6
+     - Hold figures that the report does not show, and flat timing run at
+       two of the four corner and check pairs only.
+     - should fix
+     - The figures were corrected. Flat timing of the grade times setup and
+       hold at both corners, each corner in a session of its own, in both
+       modes.
+     - ``make GRADE=900 path-classes`` and ``make GRADE=900 flat-timing``.
+   * - G7
+     - Minimum input delays taken from release 1.2's layouts, from the wrong
+       corner, and contradicting "budgets unchanged".
+     - should fix
+     - The section now names the minimum input delays as the one budget that
+       changes. ``make part-input-arrivals`` measures the grade's own layouts
+       at FF and SS, the latest arrivals and the outputs too, and fails on a
+       miss.
+     - ``make GRADE=900 part-input-arrivals``; on release 1.2's layouts
+       against its own 5 ps budget it fails, as recorded.
+   * - G8
+     - The budget arithmetic leaves out the clock terms.
+     - note
+     - The section says that the budgets count from the registers' mean
+       arrival and that clock-to-output and setup come off them.
+     - Sign-off's slack and clocks checks of the partition.
+   * - G9
+     - No IR drop at the grade's power.
+     - should fix
+     - Sign-off's drop analysis runs on the grade at its own activity. The
+       SRAMs' power is the specification's figure at 800 MHz, so the SRAM
+       share of the figure is low by about an eighth; it stays an estimate.
+     - Sign-off's ir check of both levels and ``make GRADE=900 ir-split``.
+   * - G10
+     - Nothing holds SLVT under 35%.
+     - should fix
+     - The target checks of both levels fail a level over 35% SLVT, and the
+       record gives each level's share.
+     - ``make GRADE=900 check-part check-top-routed``.
+   * - G11
+     - Two spare groups cannot rebuild release 1.2's change, whose cell
+       count is 24, not 26.
+     - must fix
+     - The mix was revised: two neighbouring groups now hold every cell of
+       the change (24 cells, with buffers for its two delay cells and a
+       tie-high).
+     - ``scripts/spare_cells.py`` on both routed levels, the plan's table.
+   * - G12
+     - 21 um tiles do not give 20 um of routed reach, and a two-group change
+       reaches about 40 um.
+     - should fix
+     - The section gives the reach in a straight line (20 um) and along a
+       route (about 28 um), and the listing gives the second-nearest group's
+       distance. The spares are LVT. A 40 um route at SS was not timed.
+     - ``scripts/spare_cells.py`` (run 13).
+   * - G13
+     - The spare flops change chain lengths and may not be stitched.
+     - must fix
+     - Groups are placed before stitching, which takes their flops into the
+       chains. The chains stay under 300 and the scan ports are release
+       1.2's.
+     - The scan shift simulation of both routed levels, the target checks'
+       chain lengths and the LEF pin comparison of the hand-off.
+   * - G14
+     - A single tie cell drives 41 pins and is kept from repair; unconstrained
+       endpoints, equivalence and constant or unloaded outputs are not
+       addressed.
+     - should fix
+     - The tie drives 49 pins within its Liberty limits. Sign-off's electrical,
+       structure, equiv and constrained checks and the project's equivalence
+       proofs pass with the spares in place.
+     - Sign-off of both levels (run 13), ``make GRADE=900 equivalence-part
+       equivalence-top``.
+   * - G15
+     - Spare flops on the ungated clock; what a metal-only change involves.
+     - should fix
+     - The section states both. A trial metal-only change on the grade was
+       not run.
+     - The plan's section.
+   * - G16
+     - The grade's sign-off, hand-off and drop-in check are not described.
+     - should fix
+     - The section names the configurations and the build. ``make handoff``
+       compares the grade's LEF outlines and pins with release 1.2's.
+     - ``make signoff`` and ``make handoff`` of the release run.
+   * - G17
+     - Figures that do not follow from the report.
+     - note
+     - Corrected: 847.5 ps of hold delay, 14 full adders, the overlapping
+       column-sum classes, the launch fanouts.
+     - The plan's table.

@@ -1378,12 +1378,17 @@ to its register and 381 ps from its register to an output pin, both counted
 from the registers' mean clock arrival, less clock-to-output and setup. The
 minimum input delay of release 1.2 (5 ps) was not met at the top's drivers
 there (-2.8 ps at ``pr_rd`` at FF, and -9.8 ps at a scan input at SS against a
-budget of 0), so the grade takes -10 ps for the data inputs and -20 ps for the
-scan inputs, and the partition repairs hold against them. ``make
-part-input-arrivals`` measures the grade's layouts at both sides and fails
-on a miss: the earliest arrival at each partition input against its minimum at
-FF and SS, the latest at a data input against 500 ps at SS, and the latest
-output arrival that the top still takes against 1,111 - 700 = 411 ps.
+budget of 0), so the grade takes -10 ps for the data inputs. The scan inputs
+come straight from the top's scan ports, and on the grade's layouts they
+reached the partitions 37.4 ps before the mean at SS (34.1 ps at FF), over the
+-20 ps first planned, so they take -45 ps. The partition repairs hold against
+both. ``make part-input-arrivals`` measures the grade's layouts at both sides
+and fails on a miss: the earliest arrival at each partition input against its
+minimum at FF and SS, the latest at a data input against 500 ps at SS, and the
+latest data output arrival that the top still takes against 1,111 - 700 =
+411 ps. The scan ports have no path in the functional mode, where the check
+runs, so their latest arrivals are only listed, and flat timing in shift
+times the chains across the edge.
 
 Spare cells
 ~~~~~~~~~~~

@@ -31,7 +31,7 @@ PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
-LINK_CELL = re.compile(r"^(BUF|HB|INV)")
+LINK_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 BROADCAST = "u_broadcast"
 SOUTH_STAGES = ("u_south_west", "u_south_east")
 

@@ -105,9 +105,9 @@ proc inner_point {pin partition corner which} {
 # the registers' mean. The top meets them when every earliest input arrival
 # lies at or above its minimum, every latest arrival at a partition input at
 # SS at or below the maximum, and every partition output arriving at the
-# period less the output budget still reaches its top register at SS. A scan
-# input has no path in this mode, so its latest arrival is only listed;
-# flat timing in shift times the chains across the edge.
+# period less the output budget still reaches its top register at SS. The
+# scan ports have no path in this mode, so their latest arrivals are only
+# listed; flat timing in shift times the chains across the edge.
 set budgets [expr {[info exists ::env(ARRIVAL_INPUT_MIN)] && $::env(ARRIVAL_INPUT_MIN) ne ""}]
 set misses {}
 
@@ -213,7 +213,7 @@ foreach corner {slow fast} {
     }
     lassign $found taken pin partition
     puts $report [format "%-10s %-8s %-6s %10s %10.1f  %s" $partition $corner [lindex $key 0] out $taken $pin]
-    if {$budgets} {
+    if {$budgets && $key ne "scan out"} {
       set needed [expr {$::env(ARRIVAL_PERIOD) - $::env(ARRIVAL_OUTPUT_MAX)}]
       if {$taken < $needed} {
         lappend misses "$pin: the top takes an output up to [format %.1f $taken] ps, under $needed"

@@ -4,8 +4,10 @@
 # its bad inputs, the sign-off command's function checks at both levels and
 # on release 1.2's patched top (coverage and mutants included), the
 # four-state reset simulation of both releases' RTL, the flow through global
-# placement of the partition with its equivalence and target checks, and the
-# early sign-off checks of both levels.
+# placement of the partition with its equivalence and target checks, the
+# early sign-off checks of both levels, the 900 MHz grade's design records,
+# the spare listing's and LEF comparison's bad inputs, and the tests that kill
+# the mutant check's survivors.
 SIGNOFF_CORES := 8
 
 model-check:
@@ -61,8 +63,8 @@ functions:
 	$(MAKE) --no-print-directory -j 3 -O function-part function-top function-eco SIGNOFF_CORES=5
 
 test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
-  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs
-	@echo "checks: 15 passed, 0 failed"
+  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs mutant-kills
+	@echo "checks: 16 passed, 0 failed"
 
 .PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top test
 
@@ -70,22 +72,34 @@ test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions
 # Every level from the checkout to GDS, release 1.2's change on release 1.1's
 # routed top, the sign-off command on the partition and on the changed top,
 # the partition first because the top's levels check reads its run, and the
-# project's own scripts; then the same for the 900 MHz grade in its own
-# build. It runs outside CI; its failures are the next work.
+# project's own scripts, four at a time; beside it the same for the 900 MHz
+# grade in its own build. It runs outside CI; its failures are the next work.
 # A release runs it with SIGNOFF_FLAGS=--release, under which nothing may be
 # open.
 SIGNOFF_FLAGS ?=
-signoff: gds-part views-part gds-eco timing-top sram-paths check-part check-top check-top-routed \
+
+# One sign-off run at a time, since they share runs/signoff.csv and each
+# takes much of the memory.
+SIGNOFF_ONE = flock $(abspath $(dir $(SIGNOFF_OUT)))/signoff.lock
+SIGNOFF_CHECKS := gds-part views-part gds-eco timing-top sram-paths check-part check-top check-top-routed \
   scan-shift-part scan-shift-top reset-x reset-x-eco synth-eco reset-x-netlist reset-x-layout flat-timing \
   delay-cells-part delay-cells-top part-input-arrivals port-clock-paths equivalence-eco
-	signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-release-1.2 signoff-grade-900
+
+signoff-release-1.2:
+	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_CHECKS)
+	$(SIGNOFF_ONE) signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_ONE) signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory ir-split
 	$(MAKE) --no-print-directory hold-cells
+
+signoff-grade-900:
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade
 
 # Release 1.1's routed top under its own configuration.
 signoff-top-1.1: gds-part views-part gds-top
 	signoff run signoff/mxu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-top-1.1
+.PHONY: signoff signoff-release-1.2 signoff-grade-900 signoff-top-1.1

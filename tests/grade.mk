@@ -62,15 +62,19 @@ equivalence-top: $(TOP_EQUIVALENCE)/passed
 
 # SIGN-OFF OF THE GRADE
 # Both levels from the patched sources to GDS, the project's scripts on
-# them, and the sign-off command on each level. Each level is judged even
-# when the other fails, and the step fails at the end.
-signoff-grade: gds-part views-part gds-top timing-top sram-paths check-part check-top check-top-routed \
+# them, four at a time, and the sign-off command on each level. Each level is
+# judged even when the other fails, and the step fails at the end.
+GRADE_CHECKS := gds-part views-part gds-top timing-top sram-paths check-part check-top check-top-routed \
   scan-shift-part scan-shift-top reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
   part-input-arrivals port-clock-paths equivalence-part equivalence-top spare-cells path-classes pictures
+
+signoff-grade:
+	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_CHECKS)
 	@failed=0; \
 	  for level in mxu_part mxu_top; do \
 	    echo "signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
-	    signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	    $(SIGNOFF_ONE) signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	      || failed=$$((failed + 1)); \
 	  done; \
 	  $(MAKE) --no-print-directory GRADE=$(GRADE) ir-split || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory GRADE=$(GRADE) hold-cells || failed=$$((failed + 1)); \

@@ -162,7 +162,7 @@ $(BUILD)/part_input_arrivals.txt: $(FLAT_INPUTS) scripts/part_input_arrivals.tcl
 	  FLAT_TOP_NETLIST=$(SIGNED_TOP)/final.v FLAT_PART_NETLIST=$(PART)/final.v \
 	  FLAT_TOP_SPEF=$(SIGNED_TOP)/final.spef FLAT_PART_SPEF=$(PART)/final.spef \
 	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/part_input_arrivals.tcl > $(BUILD)/part_input_arrivals.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/part_input_arrivals.log; rm -f $@.part; exit 1; }
+	  || { cat $@.part 2>/dev/null; tail -n 20 $(BUILD)/part_input_arrivals.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
 

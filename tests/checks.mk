@@ -81,14 +81,17 @@ SIGNOFF_FLAGS ?=
 # One sign-off run at a time, since they share runs/signoff.csv and each
 # takes much of the memory.
 SIGNOFF_ONE = flock $(abspath $(dir $(SIGNOFF_OUT)))/signoff.lock
-SIGNOFF_CHECKS := gds-part views-part gds-eco timing-top sram-paths check-part check-top check-top-routed \
-  scan-shift-part scan-shift-top reset-x reset-x-eco synth-eco reset-x-netlist reset-x-layout flat-timing \
-  delay-cells-part delay-cells-top part-input-arrivals port-clock-paths equivalence-eco
+# The layouts come first, since some checks read the files as they stand.
+SIGNOFF_LAYOUTS := gds-part views-part gds-eco synth-eco
+SIGNOFF_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan-shift-part scan-shift-top \
+  reset-x reset-x-eco reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
+  part-input-arrivals port-clock-paths equivalence-eco
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-release-1.2 signoff-grade-900
 
 signoff-release-1.2:
+	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_CHECKS)
 	$(SIGNOFF_ONE) signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF_ONE) signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -64,11 +64,13 @@ equivalence-top: $(TOP_EQUIVALENCE)/passed
 # Both levels from the patched sources to GDS, the project's scripts on
 # them, four at a time, and the sign-off command on each level. Each level is
 # judged even when the other fails, and the step fails at the end.
-GRADE_CHECKS := gds-part views-part gds-top timing-top sram-paths check-part check-top check-top-routed \
-  scan-shift-part scan-shift-top reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
-  part-input-arrivals port-clock-paths equivalence-part equivalence-top spare-cells path-classes pictures
+GRADE_LAYOUTS := gds-part views-part gds-top
+GRADE_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan-shift-part scan-shift-top \
+  reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top part-input-arrivals \
+  port-clock-paths equivalence-part equivalence-top spare-cells path-classes pictures
 
 signoff-grade:
+	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_LAYOUTS)
 	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_CHECKS)
 	@failed=0; \
 	  for level in mxu_part mxu_top; do \

@@ -52,11 +52,12 @@ set output_budget 700
 # and its channel stage's wire. On release 1.2 that came 2.8 ps before the
 # partition registers' mean arrival at the fast corner, at pr_rd, so the
 # grade takes -10 ps. The scan inputs come straight from the top's scan
-# ports, which reached the partitions' first flops 37.4 ps before the mean on
-# the grade's layouts, so they take -45 ps. The partition repairs hold
-# against both, and make part-input-arrivals and flat hold check them.
+# ports, which reached the partitions' first flops up to 51.8 ps before the
+# mean on the grade's layouts, and move with each build of the top, so they
+# take -80 ps. The partition repairs hold against both, and make
+# part-input-arrivals and flat hold check them.
 set input_min -10
-set scan_input_min -45
+set scan_input_min -80
 
 # WEIGHT-ROW LOAD
 set_input_delay {*}$outside -max $input_budget [get_ports wl_*]

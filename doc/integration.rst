@@ -44,6 +44,45 @@ clocks, the resets, the ring protocol, every latency, the partition and its
 views, the scan ports and chain count (two chains of the top grow from 229 to
 230 flops), the outline, the power grid and the feed points.
 
+900 MHz grade
+-------------
+
+Release 1.3 adds a second grade of the block at 1.111 ns (900 MHz) at SS, for
+a product that needs a faster tile in the same slot. It has release 1.2's
+function (ID 0x4D585502 and STATUS bit 8 alike), outline and pins, and is
+built from the same sources in ``build/g900`` (``make GRADE=900``). Release
+1.2's set stays the block at 800 MHz.
+
+What changes for chip integration:
+
+- The core clock is 1.111 ns. Every latency and the throughput stay the same
+  in cycles, so they are 11% shorter in time.
+- Every view is new: GDS, netlist, Liberty at SS, TT and FF, SPEF and the
+  standalone constraints of each mode and corner, in
+  ``build/g900/handoff``. ``make handoff`` builds it beside release 1.2's set
+  and compares the two LEFs of each level (``scripts/lef_pins.py``): outline,
+  pin names, directions and shapes are equal.
+- Power and IR drop rise with the clock: @POWER@
+- Both levels carry spare cells for metal-only changes: 20 groups of 22 cells
+  in each partition and 10 at the top (the plan's section "900 MHz grade").
+  Their inputs are tied low, their outputs open, and their flops on the core
+  clock and in the scan chains. ``scripts/spare_cells.py`` lists them by kind
+  and place from a routed DEF.
+- The partition's minimum input delays are -10 ps for data and -45 ps for
+  scan inputs, against the registers' mean clock arrival. This matters only
+  to a chip that re-uses the partition on its own.
+
+What does not change: the ports and their budgets in absolute terms, the
+modes, ``ring_clk`` and its budgets, the resets, the ring protocol, the scan
+ports and chain count (chains grow by the spare flops, to at most @CHAIN@
+flops), the outline, the power grid and the feed points.
+
+The testbench of record fails its ring run at 1.111 ns on its own timing (its
+first access after a reset lands inside the window that the ring protocol
+drops), so the grade's sign-off keeps that run, the checks that need it and
+their gate simulations open (run 13). Release 1.2's sign-off runs the same
+RTL's testbench, coverage and mutants at 1.25 ns.
+
 Delivered views
 ---------------
 

@@ -1381,8 +1381,10 @@ there (-2.8 ps at ``pr_rd`` at FF, and -9.8 ps at a scan input at SS against a
 budget of 0), so the grade takes -10 ps for the data inputs. The scan inputs
 come straight from the top's scan ports, and on the grade's layouts they
 reached the partitions 37.4 ps before the mean at SS (34.1 ps at FF), over the
--20 ps first planned, so they take -45 ps. The partition repairs hold against
-both. ``make part-input-arrivals`` measures the grade's layouts at both sides
+-20 ps first planned, and 51.8 ps before it on a later build of the top,
+over the -45 ps taken next. They move with each build of the top, so they
+take -80 ps, which costs the partition hold delay on its 16 chain inputs
+alone. The partition repairs hold against both. ``make part-input-arrivals`` measures the grade's layouts at both sides
 and fails on a miss: the earliest arrival at each partition input against its
 minimum at FF and SS, the latest at a data input against 500 ps at SS, and the
 latest data output arrival that the top still takes against 1,111 - 700 =

@@ -20,7 +20,7 @@ TOP_RTL := $(patsubst rtl/%,$(BUILD)/eco/sources/rtl/%,$(TOP_RTL))
 SRAM_LEAD_LIMIT_slow := 75
 
 # The partition's port budgets, which the top's drivers must meet (ps).
-ARRIVAL_BUDGETS := ARRIVAL_INPUT_MIN=-10 ARRIVAL_SCAN_MIN=-45 ARRIVAL_INPUT_MAX=500 ARRIVAL_OUTPUT_MAX=700 \
+ARRIVAL_BUDGETS := ARRIVAL_INPUT_MIN=-10 ARRIVAL_SCAN_MIN=-80 ARRIVAL_INPUT_MAX=500 ARRIVAL_OUTPUT_MAX=700 \
   ARRIVAL_PERIOD=1111
 
 # Release 1.2's hand-off set, which the grade's LEFs are compared with.

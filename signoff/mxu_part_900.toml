@@ -26,7 +26,7 @@ sdc = ["constraints/mxu_part_900.sdc"]
 # The partition's ports face the channel stage of its half (plan, "900 MHz
 # grade"): inputs arrive 500 ps after the clock, and outputs leave the top
 # 700 ps. An input may change 10 ps before the clock, from a register of the
-# top through its channel stage, and a test input 45 ps before it, from the
+# top through its channel stage, and a test input 80 ps before it, from the
 # top's scan ports.
 [[timing.port]]
 name = ["*"]
@@ -40,7 +40,7 @@ against = "mean"
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.045, 0.5]
+input_ns = [-0.080, 0.5]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -58,7 +58,7 @@ against = "mean"
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [-0.045, 0.5]
+input_ns = [-0.080, 0.5]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -88,15 +88,21 @@ SIGNOFF_CHECKS := timing-top sram-paths check-part check-top check-top-routed sc
   part-input-arrivals port-clock-paths equivalence-eco
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-release-1.2 signoff-grade-900
+	$(MAKE) --no-print-directory -k -j 2 signoff-release-1.2 signoff-grade-900
 
+# A failing check stops neither the other checks nor the sign-off runs; the
+# step fails at the end.
 signoff-release-1.2:
 	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_CHECKS)
-	$(SIGNOFF_ONE) signoff run signoff/mxu_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF_ONE) signoff run signoff/mxu_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory ir-split
-	$(MAKE) --no-print-directory hold-cells
+	@failed=0; \
+	  $(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_CHECKS) || failed=$$((failed + 1)); \
+	  for config in mxu_part mxu_top_eco; do \
+	    echo "signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	    $(SIGNOFF_ONE) signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  done; \
+	  $(MAKE) --no-print-directory ir-split || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory hold-cells || failed=$$((failed + 1)); \
+	  if [ $$failed -gt 0 ]; then echo "release 1.2's sign-off: $$failed steps failed"; exit 1; fi
 
 signoff-grade-900:
 	$(MAKE) --no-print-directory GRADE=900 signoff-grade

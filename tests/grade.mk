@@ -62,8 +62,9 @@ equivalence-top: $(TOP_EQUIVALENCE)/passed
 
 # SIGN-OFF OF THE GRADE
 # Both levels from the patched sources to GDS, the project's scripts on
-# them, four at a time, and the sign-off command on each level. Each level is
-# judged even when the other fails, and the step fails at the end.
+# them, four at a time, and the sign-off command on each level. A failing
+# check stops neither the others nor the sign-off runs, each level is judged
+# even when the other fails, and the step fails at the end.
 GRADE_LAYOUTS := gds-part views-part gds-top
 GRADE_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan-shift-part scan-shift-top \
   reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top part-input-arrivals \
@@ -71,8 +72,8 @@ GRADE_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan
 
 signoff-grade:
 	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_LAYOUTS)
-	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_CHECKS)
 	@failed=0; \
+	  $(MAKE) --no-print-directory -k -j 4 GRADE=$(GRADE) $(GRADE_CHECKS) || failed=$$((failed + 1)); \
 	  for level in mxu_part mxu_top; do \
 	    echo "signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
 	    $(SIGNOFF_ONE) signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \

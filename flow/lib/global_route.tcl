@@ -14,7 +14,7 @@ global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
 # Cells that repair adds or moves are routed again at the end of the edits.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}[expr {[info exists design_repair_options] ? $design_repair_options : {}}]
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists route_hold_repair] || $route_hold_repair} {
   repair_hold

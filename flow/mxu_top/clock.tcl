@@ -176,13 +176,14 @@ foreach inst [$block getInsts] {
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $gate_nets
+set tree_options [expr {[info exists cts_options] ? $cts_options : {}}]
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $gate_nets {*}$tree_options
 
 set tree_nets [list [[stage_net [lindex $ring_stages end 1]] getName]]
 dict for {region entry} $regions {
   lappend tree_nets [[lindex $entry 1] getName]
 }
-build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $tree_nets
+build_clock_tree $cts_max_skew -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets $tree_nets {*}$tree_options
 set ::clock_tree_built 1
 
 # Insertion delay of a block's clock pin at a slew, midway between the

@@ -16,3 +16,14 @@ set spare_mix {
   AND3x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1
   INVx2_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1
 }
+
+# CLOCK TREE
+# The first grade top left 296 clock pins in the centre over the 60 ps
+# slew limit at TT (86 ps), on leaves of 23 sinks with about 140 um of wire,
+# so the gates' and regions' trees take smaller clusters.
+set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
+
+# REPAIR
+# Two scan links into the south-west stage ended 16 ps over the 320 ps slew
+# limit at SS once extracted, so repair at global route keeps a margin.
+set design_repair_options {-slew_margin 10}

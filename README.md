@@ -149,24 +149,33 @@ step, OpenROAD and OpenSTA, KLayout, Verilator and Python 3 with pytest.
   its bad inputs, the sign-off command's function checks (design, bench,
   coverage, mutants) at both levels and on the changed top, the four-state
   reset simulation of both releases' RTL, the partition's flow through
-  global placement with its equivalence and target checks, and the early
-  sign-off checks of both levels. It took 9.8 minutes on this machine.
-- `make signoff` builds both levels of release 1.1 from the checkout to GDS,
-  applies release 1.2's change to the routed top (`flow/eco`), proves the
-  changed netlist against the patched RTL, runs the project's checks on the
-  changed top (targets of the placed and routed layouts, scan shift,
-  four-state reset, flat timing, SRAM paths, delay cells, partition input
-  arrivals, the early port registers' paths), the sign-off command on the
-  partition and on the changed top, the IR split and the delay cells with
-  their power. It takes about an hour on this machine, most of it in the
-  top's DRC. `make signoff SIGNOFF_FLAGS=--release` applies the release
+  global placement with its equivalence and target checks, the early
+  sign-off checks of both levels, the 900 MHz grade's design records, the
+  spare listing's and LEF comparison's bad inputs, and the tests that answer
+  the mutant check's survivors (`make mutant-kills`).
+- `make signoff` builds release 1.2 and the 900 MHz grade side by side. For
+  release 1.2 it builds both levels of release 1.1 from the checkout to GDS,
+  applies the change to the routed top (`flow/eco`), proves the changed
+  netlist against the patched RTL, runs the project's checks on the changed
+  top (targets of the placed and routed layouts, scan shift, four-state
+  reset, flat timing, SRAM paths, delay cells, partition input arrivals, the
+  early port registers' paths), the sign-off command on the partition and on
+  the changed top, the IR split and the delay cells with their power. For the
+  grade it does the same in `build/g900` on its own layouts of both levels,
+  with the spare listing, the path classes and both levels' equivalence
+  proofs, and signs off `mxu_part_900` and `mxu_top_900`. Sign-off runs go
+  one at a time. `make signoff SIGNOFF_FLAGS=--release` applies the release
   bars, and `make signoff-top-1.1` signs off release 1.1's top alone.
+- `make GRADE=900 TARGET` builds or checks the grade alone, for instance
+  `make GRADE=900 finish-top spare-cells path-classes`.
 - `make eco-sources` applies the patches in `eco/` to a copy of the RTL, model
   and testbench in `build/eco/sources`; `make function-eco`,
   `make cases-eco` and `make equivalence-eco` run the changed top's
   function checks, write its cases and prove its netlist.
 - `make handoff`, after `make signoff`, collects the hand-off set of both
-  levels in `build/handoff` and reads it back in a plain timer session. The
+  levels of release 1.2 in `build/handoff` and of the grade in
+  `build/g900/handoff`, reads each back in a plain timer session, and
+  compares the grade's LEFs with release 1.2's. The
   [integration notes](doc/integration.rst) describe it.
 - `make finish-part gds-part views-part` builds the routed partition, its GDS
   and its views; `make gds-top` builds release 1.1's top, and `make gds-eco
@@ -183,7 +192,7 @@ step, OpenROAD and OpenSTA, KLayout, Verilator and Python 3 with pytest.
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/`, `tests/` | the top-level testbench, its cases and the project's own checks |
 | `constraints/` | the SDC of each level, by clock and interface |
-| `flow/` | the Tcl flow library, each level's setup, floorplan, clock and ECO files, and release 1.2's change (`flow/eco`) |
+| `flow/` | the Tcl flow library, each level's setup, floorplan, clock and ECO files, release 1.2's change (`flow/eco`) and the 900 MHz grade's settings (`flow/grade_900.mk`, `flow/*_900`) |
 | `eco/` | release 1.2's RTL, model and testbench changes as patches, with their make rules |
 | `tools/` | everything that names a tool |
 | `signoff/`, `designs/` | the sign-off configurations and the locked limits |

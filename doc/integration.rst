@@ -63,8 +63,9 @@ What changes for chip integration:
   and compares the two LEFs of each level (``scripts/lef_pins.py``): outline,
   pin names, directions and shapes are equal.
 - Power and IR drop rise with the clock: @POWER@
-- Both levels carry spare cells for metal-only changes: 20 groups of 22 cells
-  in each partition and 10 at the top (the plan's section "900 MHz grade").
+- Both levels carry spare cells for metal-only changes: 20 groups in each
+  partition and 10 at the top, each of 21 gates and flops and two tie cells
+  (the plan's section "900 MHz grade").
   Their inputs are tied low, their outputs open, and their flops on the core
   clock and in the scan chains. ``scripts/spare_cells.py`` lists them by kind
   and place from a routed DEF.

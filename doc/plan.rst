@@ -1397,8 +1397,8 @@ Spare cells
 
 Release 1.2's change took 24 cells at one place, and two delay cells: four
 OR4, three AND4, three AND2, two OR2, two AND3, an AO21, an OA21, an OAI22, a
-NOR2, a NOR3, three inverters and two scan flops. A spare group holds 22
-cells and a tie-low cell:
+NOR2, a NOR3, three inverters and two scan flops. A spare group holds 21
+gates and flops and two tie cells:
 
 .. list-table::
    :header-rows: 1
@@ -1420,10 +1420,10 @@ area, and every point of that area lies within 20 um of a group's centre in
 a straight line (about 28 um along a route):
 
 - the partition: 12 groups over the datapath between the SRAM columns, and
-  four under each SRAM column beside the scale SRAM, 20 groups and 440 cells
-  in each copy
+  four under each SRAM column beside the scale SRAM, 20 groups in each copy:
+  420 spare gates and flops, and 40 tie cells
 - the top: six groups in the centre fence and one in each channel stage's
-  fence, 10 groups and 220 cells
+  fence, 10 groups: 210 spare gates and flops, and 20 tie cells
 
 A group takes the free stretch of three rows nearest its point after the first
 placement, and stays FIRM there. Its tie cell drives every gate input and the

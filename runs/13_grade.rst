@@ -77,7 +77,8 @@ Closure
        920.16 x 153.36 um; both levels now keep release 1.2's rows and core
        width by setting
    * - Spare mix revised after review G11
-     - 22 cells a group (was 18), 20 groups a partition, 10 at the top
+     - 21 gates and flops and a tie-high a group (18 gates and flops before),
+       20 groups a partition, 10 at the top
      - two neighbouring groups now hold every cell of release 1.2's change;
        scan stitching had to keep the spare tie-high cells
    * - Top target check on the routed top

@@ -15,6 +15,22 @@ mxu_part,setup_slack_ns,0.084774
 mxu_part,synth_cells,12226
 mxu_part,timed_endpoints,14394
 mxu_part,wire_length_um,142297
+mxu_part_900,bench_fiverow_cycles,263
+mxu_part_900,bench_groupswitch_idle_cycles,0
+mxu_part_900,bench_row_outputs,64
+mxu_part_900,bench_sweep_cycles,256
+mxu_part_900,cell_area_um2,2536.45
+mxu_part_900,core_area_um2,12882.8
+mxu_part_900,die_area_um2,13381
+mxu_part_900,excepted_endpoints,0
+mxu_part_900,exceptions,2
+mxu_part_900,hold_slack_ns,0.01099
+mxu_part_900,period_ns,1.111
+mxu_part_900,power_mw,41.739
+mxu_part_900,setup_slack_ns,0.11877
+mxu_part_900,synth_cells,12380
+mxu_part_900,timed_endpoints,14474
+mxu_part_900,wire_length_um,145562
 mxu_top,bench_fiverow_cycles,263
 mxu_top,bench_groupswitch_idle_cycles,0
 mxu_top,bench_row_outputs,64
@@ -32,6 +48,23 @@ mxu_top,setup_slack_ns,0.066902
 mxu_top,synth_cells,10201
 mxu_top,timed_endpoints,23507
 mxu_top,wire_length_um,519761
+mxu_top_900,bench_fiverow_cycles,263
+mxu_top_900,bench_groupswitch_idle_cycles,0
+mxu_top_900,bench_row_outputs,64
+mxu_top_900,bench_sweep_cycles,256
+mxu_top_900,cell_area_um2,3318.89
+mxu_top_900,core_area_um2,140619
+mxu_top_900,die_area_um2,140619
+mxu_top_900,excepted_endpoints,436
+mxu_top_900,exceptions,12
+mxu_top_900,hold_slack_ns,0.006368
+mxu_top_900,max_delays_ns,1.111
+mxu_top_900,period_ns,1.111
+mxu_top_900,power_mw,343.531
+mxu_top_900,setup_slack_ns,0.040109
+mxu_top_900,synth_cells,10276
+mxu_top_900,timed_endpoints,23555
+mxu_top_900,wire_length_um,540970
 mxu_top_eco,bench_fiverow_cycles,263
 mxu_top_eco,bench_groupswitch_idle_cycles,0
 mxu_top_eco,bench_row_outputs,64

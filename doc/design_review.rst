@@ -714,8 +714,8 @@ The section was revised for them, and the figures are from run 13.
      - The spare flops change chain lengths and may not be stitched.
      - must fix
      - Groups are placed before stitching, which takes their flops into the
-       chains. The chains stay under 300 and the scan ports are release
-       1.2's.
+       chains: 200 flops a chain in the partition, 231 at most at the top,
+       and the scan ports are release 1.2's.
      - The scan shift simulation of both routed levels, the target checks'
        chain lengths and the LEF pin comparison of the hand-off.
    * - G14

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something; its record is the file named.
 Slacks are in ps at the SS corner unless marked, hold at the corner where it
-is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` are made from each
+is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` (and the grade's
+``mxu_part_900.png`` and ``mxu_top_900.png``, from run 14) are made from each
 level's routed DEF by ``flow/lib/picture.tcl`` and ``flow/mxu_top/picture.tcl``
 (``make pictures``), and reduced with ImageMagick (``convert -resize 600x``
 and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
@@ -205,6 +206,30 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - 0
      - as run 11
      - ``12_release.rst``
+   * - 13
+     - both, 900 MHz grade
+     - release 1.2's layouts timed at 1.111 ns, then the grade's own layouts
+       in the working build; SIGNOFF OPEN for both levels, open only on the
+       locked testbench's ring run; figures recorded
+     - +118.8, +40.1
+     - 0
+     - +11.0, +6.4 (FF)
+     - 0 violations
+     - 0
+     - 13,381 and 140,619 die
+     - ``13_grade.rst``
+   * - 14
+     - both grades
+     - release 1.3 from a clean checkout with the release bars: release 1.2
+       SIGNOFF PASS, the grade failing the bars on the ring run and the
+       record; hand-off sets of both grades
+     - as runs 11 and 13
+     - 0
+     - as runs 11 and 13
+     - 0 violations
+     - 0
+     - as runs 11 and 13
+     - ``14_release.rst``
    * - mutants
      - both
      - function checks

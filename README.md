@@ -15,39 +15,43 @@ weight buffers (eight 128x64 SRAMs) and a 64x256 scale SRAM.
 *The routed top `mxu_top` (918.54 x 153.09 um, wires left out): eight
 partitions in one row around the centre region, with the north and south
 channels (run 09). The routed partition is in
-[runs/mxu_part.png](runs/mxu_part.png) (run 09).*
+[runs/mxu_part.png](runs/mxu_part.png) (run 09), and the 900 MHz grade's
+levels, in the same outline, in [runs/mxu_top_900.png](runs/mxu_top_900.png)
+and [runs/mxu_part_900.png](runs/mxu_part_900.png) (run 14).*
 
 ## Status
 
-Release 1.2. It adds STATUS bit 8 (`nonfinite`, set when a result beat with an
-infinity or a NaN is taken) and reads ID as 0x4D585502. The change was made as
-an ECO on release 1.1's routed top: `make signoff` builds release 1.1's
-partition and top from the checkout, applies the change with `flow/eco`
-(24 cells and 2 delay cells placed on fillers, no cell moved or resized, 66
-nets routed again), proves the changed netlist equal to the patched RTL, runs
-the project's checks on the changed top and gives SIGNOFF PASS for the
-partition (28 checks) and for the changed top (30 checks, the frozen
-comparison with release 1.1's routed top among them), from a clean clone of
-commit dbbec8d in 61.8 minutes ([runs/11_eco.rst](runs/11_eco.rst)).
-The release run, `make signoff SIGNOFF_FLAGS=--release` and then `make
-handoff` from a clean clone of the release commit ae38a3b, gave SIGNOFF PASS
-for the partition and the changed top under the release bars (29 and 31
-checks), every figure equal to run 11's, and the hand-off set in 79.3 minutes
-([runs/12_release.rst](runs/12_release.rst)). Against release 1.1's set, the
-top's GDS, netlist, Liberty, SPEF and constraints changed, and its LEF and all
-of the partition's files are the same. Later commits change the hand-off
-comparison (which now leaves out the dates written into GDS and SPEF), the
-documents and the run records. `signoff/pending` is empty. Release 1.1's RTL, model, testbench,
-constraints and layout scripts are unchanged, and `make signoff-top-1.1`
-signs off its top under its own configuration.
+Release 1.3 holds two grades of the block. Release 1.2, the block at the
+specification's 800 MHz, is signed off: the release run (run 14), `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of the
+release commit 909fe19, gave SIGNOFF PASS for the partition (29 checks) and
+the changed top (31 checks) under the release bars, with every figure within
+the record's bounds ([runs/14_release.rst](runs/14_release.rst)). The 900 MHz
+grade, both levels implemented again at 1.111 ns in the same outline and with
+the same pins, with spare cells, is **not signed off**: every check of both
+levels passes but the locked testbench's ring run, which fails at 1.111 ns on
+the bench's own timing (its first access after a reset lands inside the window
+that the ring protocol drops), and the checks that need every run to pass
+(coverage, mutants, the ring run's gate simulations, and at the top the levels
+check). Without the release bars both grade levels give SIGNOFF OPEN, with
+those items in `tb/pending`; under them they fail, with no recorded figures
+at the release commit as well (run 13 recorded them after). The grade's
+targets are otherwise met: setup and hold at 1.111 ns at both levels and flat,
+the outline and LEF pins equal to release 1.2's, the SLVT share, the IR split,
+full scan, the spare listing and the partition budgets at both sides
+([runs/13_grade.rst](runs/13_grade.rst)).
 
-Release 1.1 recovered most of the hold repair of release 1.0: the block's
-delay cells fell from 39,629 to 16,759, with the SRAMs clocked ahead of the
-partition's registers, minimum input delays from flat timing, chains by clock
-gate, early port registers at the top and the kit's delay cells at both
-levels ([runs/09_hold_recovery.rst](runs/09_hold_recovery.rst)). The ring's
-scan links, ports and hold loops keep their delay cells against the 300 ps
-hold uncertainty that the specification gives `ring_clk`.
+Release 1.2 adds STATUS bit 8 (`nonfinite`) and reads ID as 0x4D585502, as an
+ECO on release 1.1's routed top (24 cells and 2 delay cells placed on fillers,
+no cell moved or resized, 66 nets routed again), with the changed netlist
+proved equal to the patched RTL ([runs/11_eco.rst](runs/11_eco.rst),
+[runs/12_release.rst](runs/12_release.rst)). Release 1.1's RTL, model,
+testbench, constraints and layout scripts are unchanged, and `make
+signoff-top-1.1` signs off its top under its own configuration. Release 1.1
+recovered most of the hold repair of release 1.0
+([runs/09_hold_recovery.rst](runs/09_hold_recovery.rst)). The ring's scan
+links, ports and hold loops keep their delay cells against the 300 ps hold
+uncertainty that the specification gives `ring_clk`.
 
 ### Releases
 
@@ -58,84 +62,99 @@ A release is identified by its commit, named here and in its run record.
 | 1.0 | 1ce5f47 | [08](runs/08_release.rst) | first signed-off release: both levels, both modes, hand-off set and integration notes |
 | 1.1 | 0dee1f3 | [09](runs/09_hold_recovery.rst), [10](runs/10_release.rst) | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels; RTL and testbench unchanged |
 | 1.2 | ae38a3b | [11](runs/11_eco.rst), [12](runs/12_release.rst) | STATUS bit 8 (`nonfinite`) and ID 0x4D585502, as an ECO on release 1.1's routed top; the partition unchanged |
+| 1.3 | 909fe19 | [13](runs/13_grade.rst), [14](runs/14_release.rst) | a 900 MHz grade of both levels beside release 1.2, same function, outline and pins, with spare cells; release 1.2 signed off again, the grade open on the locked testbench's ring run; tests for the extra mutant draws' survivors |
 
-Release 1.2 holds release 1.1's RTL, model and testbench with the change as
-patches in `eco/` and its own cases in `tests/cases/nonfinite`, the
-constraints of both modes (unchanged), the flow to GDS with the ECO stages,
-the sign-off configurations of the partition, of the changed top and of
-release 1.1's top, the hand-off set of both levels (GDS, LEF, Liberty and
-SPEF at SS, TT and FF, netlist, standalone SDC of each mode and corner) with
-the files changed since release 1.1 listed by checksum, and the
+Release 1.3 holds release 1.2 as it was, the 900 MHz grade's constraints,
+level settings and sign-off configurations, the spare cell and LEF comparison
+scripts, the tests that answer the survivors of the extra mutant draws
+(`make mutant-kills`), the hand-off set of both grades, and the
 [integration notes](doc/integration.rst). It does not hold a confirmation of
 the weight stream's beat order by the weight-fetch unit, SRAM views other
 than the kit's typical ones, or test patterns.
 
-The figures below come from run 11 (release 1.2) unless a run is named. Power, IR drop, the
-SRAM paths' timing and the macro area rest on the typical-only SRAM views and
-are estimates.
+The figures below come from run 14 (release 1.3's run) unless a run is named;
+release 1.2's equal run 11's. Power, IR drop, the SRAM paths' timing and the
+macro area rest on the typical-only SRAM views and are estimates; the grade's
+SRAM power is the specification's figure at 800 MHz.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 30 ps setup and 8 ps hold uncertainty | partition: setup +84.8 ps, hold +10.3 ps (FF); top: setup +66.9 ps, hold +9.8 ps (FF) | 11 |
-| Flat timing across both levels | met | func: setup +56.5 ps (SS, through the new ID read term; +99.2 in run 09), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | 11 |
-| Ring clock | 10 ns, 300 ps uncertainty | output setup +3,769.6 ps (SS), output hold +17.9 ps (FF); inside the domain as the top's hold, +9.8 ps or more (FF) | 11 |
-| Modes | func and shift signed off | `scan_en` and `scan_mode` 0 in func and 1 in shift by case analysis, at both levels | 11 |
-| Throughput | 256 cycles a 1,024-deep row | 256 (`FIGURE sweep_cycles`) | bench, workload |
-| Results a row | 48 or more | 64 | bench, workload |
-| Read latency, last activation to first result | fixed, kept from the 256x128 design | 45, 53, 69 cycles at groups of 32, 64, 128, from an idle block | bench, workload |
-| Ports in reset | no transfer while the logic behind a port is in reset | none taken, with beats offered at every edge of each reset | bench, core_reset, ring_reset |
-| Outline | 6:1; at most 13,400 um2 partition, 140,700 um2 top | 918.54 x 153.09 um, 6.000:1, 140,619 um2; partition 103.46 x 129.33 um, 13,381 um2 | 11 |
-| Utilisation | 52% partition, 58% top logic to start | partition 52.7% placed, 53.7% routed (09); centre 66.1% routed (band 50-70%) | 11 |
-| Channels | at most 12 um | 11.86 and 11.90 um, gaps 6.17 um between partitions | check-top |
-| Layers | partition M1-M6, top M1-M7, M8-M9 power | partition M1-M6; top signals M1-M7, M8 and M9 power only | 11 |
-| Vt mix | SLVT at most 35% | partition 11.3%, top 5.3%, both levels 10.4% | check-top-routed, 11 |
-| Scan | full scan, chains of at most 300 | 16 chains of 198 at most a partition, 21 at the top (longest 230, two chains 229 to 230 by the change); shift simulation of the routed netlists passes | 11 |
-| Broadcast latency | at most 3 cycles | 2 cycles to every partition | check-top |
-| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | VDD 0.406% + 2.052%, VSS 0.472% + 2.074% (`make ir-split`); estimates | 11 |
-| Power | | partition 38.3 mW and top with its partitions 314.4 mW as sign-off counts them, each macro with its view's own power and the specification's figure; with the specification's macro power alone 17.8 mW and 150.0 mW (estimates) | 11 |
-| SRAM area per partition | 4,440 to 4,450 um2 | 4,445.3 um2 | 11 |
-| SRAM read path | one cycle, macro to read register | +733.8 ps (SS), +800.1 ps (FF) under the derived derates, with the SRAMs' clock lead (estimates) | 11 |
-| Cells | planned 26,000 a partition and 15,000 top; after the first synthesis about 18,000 and 20,000 routed | 15,106 a partition (1,575 delay cells) and 19,910 at the top (4,161 delay cells), routed; 140,758 in all | 11 |
+| Target | Specification | Release 1.2, 800 MHz | 900 MHz grade | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns (grade 1.111 ns), 30 ps setup and 8 ps hold uncertainty | partition: setup +84.8 ps, hold +10.3 ps (FF); top: setup +66.9 ps, hold +9.8 ps (FF) | partition: setup +118.8 ps, hold +11.0 ps (FF); top: setup +40.1 ps, hold +6.4 ps (FF) | 14 |
+| Flat timing across both levels | met | func: setup +56.5 ps (SS), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | one corner a session; func: setup +52.7 ps (SS), hold +11.2 ps (FF); shift: hold +12.1 ps (FF) | 14 |
+| Ring clock | 10 ns, 300 ps uncertainty | output setup +3,769.6 ps (SS), output hold +17.9 ps (FF) | within the top's sign-off slack | 11, 14 |
+| Ring-to-core crossing | one core period | +56.5 ps against 1.25 ns (flat) | +52.7 ps against 1.111 ns (flat) | 14 |
+| Modes | func and shift signed off | `scan_en` and `scan_mode` 0 in func and 1 in shift by case analysis | the same | 14 |
+| Throughput | 256 cycles a 1,024-deep row | 256 (`FIGURE sweep_cycles`) | 256 | bench, workload |
+| Results a row | 48 or more | 64 | 64 | bench, workload |
+| Read latency, last activation to first result | fixed | 45, 53, 69 cycles at groups of 32, 64, 128 | the same cycles | bench, workload |
+| Testbench runs | all pass | 12 of 12 at 1.25 ns | 11 of 12 at 1.111 ns: the ring run fails on its own timing | 13, 14 |
+| Outline | 6:1; at most 13,400 um2 partition, 140,700 um2 top | 918.54 x 153.09 um, 6.000:1, 140,619 um2; partition 103.46 x 129.33 um, 13,381 um2 | the same; LEF outlines and pins equal to release 1.2's | 14 |
+| Utilisation | 52% partition, 58% top logic to start | partition 53.7% routed, centre 66.1% | partition 54.6% routed, centre 65.8% placed | 14 |
+| Channels | at most 12 um | 11.86 and 11.90 um | the same | check-top |
+| Layers | partition M1-M6, top M1-M7, M8-M9 power | partition M1-M6; top signals M1-M7 | the same | 14 |
+| Vt mix | SLVT at most 35% | partition 11.3%, top 5.3%, both levels 10.4% | partition 13.4%, top 3.7%, both levels 12.1% | check-top-routed |
+| Scan | full scan, chains of at most 300 | 16 chains of 198 at most a partition, 21 at the top (longest 230) | 16 chains of 200 a partition, 21 at the top (longest 231), spare flops included; shift simulation passes | 14 |
+| Spare cells | groups within a stated reach (plan) | none | 20 groups a partition (420 gates and flops, 40 tie cells), 10 at the top (210 and 20); every point within 15.0 um (partition) and 18.2 um (top) of a group | 14 |
+| Broadcast latency | at most 3 cycles | 2 cycles to every partition | the same | check-top |
+| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | VDD 0.406% + 2.052%, VSS 0.472% + 2.074% | VDD @IRVDD@, VSS @IRVSS@; estimates | 14 |
+| Power | | partition 38.3 mW, top with partitions 314.4 mW | partition 41.7 mW, top with partitions 343.5 mW (estimates) | 14 |
+| SRAM area per partition | 4,440 to 4,450 um2 | 4,445.3 um2 | 4,445.3 um2 | 14 |
+| SRAM clock leads | at most 75 ps at SS | two over (81.3 and 75.5 ps) | all within: 48.4 to 68.1 ps; read setup +595.9 ps and hold +58.3 ps (SS), write hold +19.7 ps (FF) (estimates) | 14 |
+| Partition minimum input delay at the top's drivers | the partition's budget | 5 ps, not met (-2.8 ps at `pr_rd`, FF) | -10 ps data (met, +2.1 ps at worst), -80 ps scan (met, -54.0 ps at worst) | 14 |
+| Cells | | 15,106 a partition (1,575 delay cells), 19,910 at the top (4,161) | 16,130 a partition (2,076 delay cells), 20,667 at the top (4,959) | 14 |
 
 The review of the signed-off block gave seven findings, entered in
 `doc/design_review.rst` (C1 to C7), the review of release 1.1's clock change
-gave eight (K1 to K8) and the review of release 1.2's change seventeen (E1 to
-E17), each answered with a run or a check.
+gave eight (K1 to K8), the review of release 1.2's change seventeen (E1 to
+E17) and the review of the grade's plan seventeen (G1 to G17), each answered
+with a run or a check.
 
-Known weaknesses, none of which fails a check: the top holds 4,161 delay
-cells, 1,618 of them on the ring's scan links (eight more on those links now
-count under more than one cause, since the change reads the transfer word), which need about 270 ps each
-against the ring's 300 ps hold uncertainty, and about 700 more on the ring's
-ports and hold loops for the same reason; hold repair uses the HB delay cells
-although the platform's general dont-use list bars them (the plan gives the
-checks that show no harm); two SRAMs lead the registers by more than the
-flow's 75 ps bound at SS once routed (81.3 and 75.5 ps), with read hold at
-+52.6 ps or more; the partition's 5 ps minimum input delay is not met at the
-top's drivers on these layouts (-2.8 ps at FF on `pr_rd`), which the top's
-timing against the partition's views and flat hold (+18.8 ps at the boundary)
+Known weaknesses of release 1.2, none of which fails a check: the top holds
+4,161 delay cells, 1,618 of them on the ring's scan links, which need about
+270 ps each against the ring's 300 ps hold uncertainty, and about 700 more on
+the ring's ports and hold loops; hold repair uses the HB delay cells although
+the platform's general dont-use list bars them; two SRAMs lead the registers
+by more than 75 ps at SS once routed (81.3 and 75.5 ps); the partition's 5 ps
+minimum input delay is not met at the top's drivers (-2.8 ps at FF on
+`pr_rd`), which the top's timing against the partition's views and flat hold
 cover; the hand-off set reads the ring's output hold at FF as +1.6 ps against
-sign-off's +17.9 ps, since it counts from the mean arrival; the top keeps
-delay cells on partition outputs into the south channel
-stages that the routed timing shows with over 60 ps of hold; five mutants
-survive in the partition, argued unreachable
-([runs/mutants.rst](runs/mutants.rst)); the weight stream's beat order is
-stated in the specification but has not been confirmed against the
-weight-fetch unit, which lies outside this block.
+sign-off's +17.9 ps; release 1.2's flat timing times both corners in one
+session, where the port budgets' reference register lies off the fast
+corner's mean (the grade times one corner a session); the weight stream's
+beat order has not been confirmed against the weight-fetch unit. Of release
+1.2's change: the testbench places the flag's edge only against ROWS's
+counting edge, and its same-cycle clear assumes a one-cycle access; beats in
+the two edges after `rst_n` falls are not controlled by the bench, and
+`ring_rst_n` alone with the flag set is not tested; the change's reset term
+stands 14.6 um from its target.
 
-Release 1.2 adds these: the testbench places the flag's edge only against
-ROWS's counting edge, not absolutely, and its same-cycle clear assumes that a
-ring write lands one edge after the last edge a read sees; no mutant of the
-sign-off draws (default seed and four more) fell on the exponent test or the
-take condition, which the tests reach but no mutant has shown failing; beats
-taken in the two edges after `rst_n` falls and before the internal reset
-acts are not controlled by the bench, and `ring_rst_n` alone with the flag
-set is not tested; the ID read term took flat timing's func setup from +99.2
-to +56.5 ps on the ring-to-core crossing (bound 1.25 ns); the change's reset
-term stands 14.6 um from its target, where the nearest fillers were; the
-layout script's first version was written before the plan's section on the
-change and its review, which the job asked to come first; and the extra
-mutant draws (seeds 2 to 5) left 15 survivors in release 1.1's logic that
-have no better test yet ([runs/mutants.rst](runs/mutants.rst)).
+The mutant check's extra draws (seeds 2 to 5) left 17 survivors, not the 15
+counted before: eight are now killed by unit testbenches and nine shown by
+proofs to change nothing at the partition's ports (`make mutant-kills`,
+[runs/mutants.rst](runs/mutants.rst)). The proofs stop at the partition's
+ports, start some copies from zero and leave three steps argued. Two of the
+killed mutants show real misses of the locked testbench (a tile end landing
+on delay line entry 16, and a sum cancelling below 2^11). Seven mutants
+planted by hand on release 1.2's exponent test and take condition are each
+caught by the locked testbench. The sign-off command's own mutant check still
+counts the 17 as survivors, since it reads benches of the top alone.
+
+Known weaknesses of the 900 MHz grade: it is not signed off, because the
+locked testbench's ring run fails at 1.111 ns (above); its figures were
+recorded from the working build of the release commit (run 13), since the
+sign-off command takes `--release` and `--record` only in separate runs and
+the clean run had the release bars; the top's hold at FF is +6.4 ps, under
+the flow's 12 ps margin; the flow's merged view bounds the scan enables at a
+shift cycle and repairs the stream and scan inputs with 20 ps of hold margin,
+both in the flow alone; the partition's scan inputs take -80 ps, since the top
+drives them straight from its scan ports and their arrival moved by 14 ps
+between builds of the top; the spare flops hang on the ungated core clock, so
+a gated or ring-clock flop cannot be made from them in metal alone, each
+channel stage holds one group whose next group is up to 148 um away, no trial
+metal-only change was run and a 40 um spare route was not timed; the SRAMs'
+power in the grade's power and IR drop is the specification's figure at
+800 MHz, about an eighth low; the synchronisers' MTBF at 1.111 ns was not
+computed.
 
 ## Using it
 

@@ -614,9 +614,9 @@ The section was revised for them, and the figures are from run 13.
        without a run that shows it, and the top's classes have no figures.
      - must fix
      - Both levels were synthesised, placed and routed at 1.111 ns. Flat
-       timing of the grade's layouts, one corner a session, has no setup
-       endpoint within 50 ps of failing in either mode, so every first-timing
-       class passes, the alignment adder and ``res_ready`` among them. No RTL
+       timing of the grade's layouts, one corner a session, has no failing
+       endpoint in either mode, so every first-timing class passes; the worst
+       setup is +31.9 ps, ``res_ready`` to the collector's count. No RTL
        change was needed; a parallel-prefix adder stays the named fallback.
      - ``make GRADE=900 path-classes`` and sign-off's slack check of both
        levels (run 13).

@@ -80,7 +80,7 @@ SRAM power is the specification's figure at 800 MHz.
 | Target | Specification | Release 1.2, 800 MHz | 900 MHz grade | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns (grade 1.111 ns), 30 ps setup and 8 ps hold uncertainty | partition: setup +84.8 ps, hold +10.3 ps (FF); top: setup +66.9 ps, hold +9.8 ps (FF) | partition: setup +118.8 ps, hold +11.0 ps (FF); top: setup +40.1 ps, hold +6.4 ps (FF) | 14 |
-| Flat timing across both levels | met | func: setup +56.5 ps (SS), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | one corner a session; func: setup +52.7 ps (SS), hold +11.2 ps (FF); shift: hold +12.1 ps (FF) | 14 |
+| Flat timing across both levels | met | func: setup +56.5 ps (SS), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | one corner a session; func: setup +31.9 ps (SS, `res_ready`), hold +11.2 ps (FF); shift: hold +12.1 ps (FF) | 14 |
 | Ring clock | 10 ns, 300 ps uncertainty | output setup +3,769.6 ps (SS), output hold +17.9 ps (FF) | within the top's sign-off slack | 11, 14 |
 | Ring-to-core crossing | one core period | +56.5 ps against 1.25 ns (flat) | +52.7 ps against 1.111 ns (flat) | 14 |
 | Modes | func and shift signed off | `scan_en` and `scan_mode` 0 in func and 1 in shift by case analysis | the same | 14 |
@@ -96,7 +96,7 @@ SRAM power is the specification's figure at 800 MHz.
 | Scan | full scan, chains of at most 300 | 16 chains of 198 at most a partition, 21 at the top (longest 230) | 16 chains of 200 a partition, 21 at the top (longest 231), spare flops included; shift simulation passes | 14 |
 | Spare cells | groups within a stated reach (plan) | none | 20 groups a partition (420 gates and flops, 40 tie cells), 10 at the top (210 and 20); every point within 15.0 um (partition) and 18.2 um (top) of a group | 14 |
 | Broadcast latency | at most 3 cycles | 2 cycles to every partition | the same | check-top |
-| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | VDD 0.406% + 2.052%, VSS 0.472% + 2.074% | VDD @IRVDD@, VSS @IRVSS@; estimates | 14 |
+| Static IR drop | 3% a rail: 0.5% partition, 2.5% top | VDD 0.406% + 2.052%, VSS 0.472% + 2.074% | VDD 0.437% + 2.243%, VSS 0.399% + 2.282% (`make ir-split`); estimates | 14 |
 | Power | | partition 38.3 mW, top with partitions 314.4 mW | partition 41.7 mW, top with partitions 343.5 mW (estimates) | 14 |
 | SRAM area per partition | 4,440 to 4,450 um2 | 4,445.3 um2 | 4,445.3 um2 | 14 |
 | SRAM clock leads | at most 75 ps at SS | two over (81.3 and 75.5 ps) | all within: 48.4 to 68.1 ps; read setup +595.9 ps and hold +58.3 ps (SS), write hold +19.7 ps (FF) (estimates) | 14 |
@@ -120,7 +120,10 @@ minimum input delay is not met at the top's drivers (-2.8 ps at FF on
 cover; the hand-off set reads the ring's output hold at FF as +1.6 ps against
 sign-off's +17.9 ps; release 1.2's flat timing times both corners in one
 session, where the port budgets' reference register lies off the fast
-corner's mean (the grade times one corner a session); the weight stream's
+corner's mean (the grade times one corner a session), and its summary line
+for all paths gives the worst path of the first path group alone, so the
+grade's figure of +31.9 ps comes from its path classes, which read every
+endpoint; the weight stream's
 beat order has not been confirmed against the weight-fetch unit. Of release
 1.2's change: the testbench places the flag's edge only against ROWS's
 counting edge, and its same-cycle clear assumes a one-cycle access; beats in

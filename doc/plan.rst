@@ -1344,9 +1344,16 @@ Each class is fixed at its cause, cheapest first.
   by up to 6 ps from the tree to the routed partition. ``make sram-paths``
   fails the grade on a lead over 75 ps, and reports read and write hold at
   SS and FF.
-- The outline. The grade's own cell area would take one more row in the
-  partition and so a taller top, so both levels keep release 1.2's rows and
-  core width by setting.
+- The outline and the pins. The grade's own cell area would take one more
+  row in the partition and so a taller top, so both levels keep release
+  1.2's rows and core width by setting. The pin placer places the top's pins
+  by connectivity inside their regions, so the grade's first top had every
+  pin name and the outline of release 1.2 but 698 pin shapes elsewhere. The
+  grade's top floorplan puts every signal pin back at release 1.2's place,
+  from a table generated from release 1.2's routed top
+  (``flow/mxu_top_900/pins_release_1.2.tsv``, by ``scripts/pin_table.py``).
+  The partition's pins are the grade's own, since the grade brings both
+  levels.
 - SLVT, sizing and buffering stay with the flow's repair. The target checks
   fail a level over 35% SLVT.
 - Useful skew is not used, since no class needs it.

@@ -29,3 +29,6 @@ RELEASE_HANDOFF := build/handoff
 # Flat timing times each corner in a session of its own, as sign-off does,
 # so that the port budgets count from that corner's mean arrival.
 FLAT_SESSIONS := slow fast
+
+# Release 1.2's top pins, which the grade's top floorplan keeps.
+TOP_FLOORPLAN_INPUTS := flow/mxu_top_900/pins_release_1.2.tsv

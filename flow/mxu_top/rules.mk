@@ -20,7 +20,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl $(call top_flow,floorplan.tcl) f
   $(call top_flow,grid.tcl) flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
-	$(call content_stamp,$(TOP)/synth.v $(TOP_LAYOUT_COMMON) $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
+	$(call content_stamp,$(TOP)/synth.v $(TOP_LAYOUT_COMMON) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_FLOORPLAN_INPUTS),$(TOP_SETTINGS) $(LAYOUT_DONT_USE) $(LAYOUT_VERSION))
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout_stage,$(TOP_LEVEL),flow/lib/floorplan.tcl,$(TOP),2_floorplan)
@@ -296,8 +296,9 @@ HANDOFF_READ := $(BUILD)/handoff_read
 # Release 1.2's set is compared with release 1.1's, from run 10, so that the
 # record says which files chip integration must replace. SPEF and GDS carry
 # the date they were written, so the comparison leaves the dates out. A
-# grade's set must drop in where release 1.2's stands: its LEF pins and
-# outlines are compared with release 1.2's set, which comes first.
+# grade's set must drop in where release 1.2's stands: its top's LEF pins and
+# outline must equal release 1.2's, which comes first. Its partition is its
+# own, so the partition's comparison is only listed.
 HANDOFF_BEFORE := runs/10_handoff_content.sha256
 ifeq ($(GRADE),)
 HANDOFF_TOP_GDS := gds-eco
@@ -310,9 +311,10 @@ else
 HANDOFF_TOP_GDS := gds-top
 define handoff_compare
 @test -d $(RELEASE_HANDOFF) || { echo "no release 1.2 hand-off in $(RELEASE_HANDOFF): run make handoff"; exit 1; }
-@for level in mxu_part mxu_top; do python3 scripts/lef_pins.py --before $(RELEASE_HANDOFF)/$$level/$$level.lef \
-  --after $(HANDOFF)/$$level/$$level.lef || exit 1; done > $(HANDOFF_WORK)/CHANGES.txt \
-  || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
+@python3 scripts/lef_pins.py --before $(RELEASE_HANDOFF)/mxu_top/mxu_top.lef --after $(HANDOFF)/mxu_top/mxu_top.lef \
+  > $(HANDOFF_WORK)/CHANGES.txt || { cat $(HANDOFF_WORK)/CHANGES.txt; exit 1; }
+@{ python3 scripts/lef_pins.py --before $(RELEASE_HANDOFF)/mxu_part/mxu_part.lef --after $(HANDOFF)/mxu_part/mxu_part.lef \
+  || true; } | tail -n 1 >> $(HANDOFF_WORK)/CHANGES.txt
 @mv $(HANDOFF_WORK)/CHANGES.txt $(HANDOFF)/CHANGES.txt
 endef
 endif

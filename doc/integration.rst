@@ -60,9 +60,17 @@ What changes for chip integration:
 - Every view is new: GDS, netlist, Liberty at SS, TT and FF, SPEF and the
   standalone constraints of each mode and corner, in
   ``build/g900/handoff``. ``make handoff`` builds it beside release 1.2's set
-  and compares the two LEFs of each level (``scripts/lef_pins.py``): outline,
-  pin names, directions and shapes are equal.
-- Power and IR drop rise with the clock: @POWER@
+  and compares the top's LEF with release 1.2's (``scripts/lef_pins.py``):
+  outline, pin names, directions and shapes must be equal, and are on the
+  top of release 1.3's commit (run 15). The partition's pins are the
+  grade's own and are only listed. The set of the top with release 1.2's
+  pins has not been built yet, since that top still fails the slew limit on
+  two pins (run 15).
+- Power and IR drop rise with the clock: the partition draws 41.7 mW
+  (38.3 at 800 MHz) and the top with its partitions 343.6 mW (314.4), and
+  the rails drop 2.681% (VDD) and 2.682% (VSS) of the 3% allowed, the
+  partition 0.437% and 0.399% and the top 2.243% and 2.282% (estimates, the
+  SRAMs at their 800 MHz figure).
 - Both levels carry spare cells for metal-only changes: 20 groups in each
   partition and 10 at the top, each of 21 gates and flops and two tie cells
   (the plan's section "900 MHz grade").
@@ -75,8 +83,8 @@ What changes for chip integration:
 
 What does not change: the ports and their budgets in absolute terms, the
 modes, ``ring_clk`` and its budgets, the resets, the ring protocol, the scan
-ports and chain count (chains grow by the spare flops, to at most @CHAIN@
-flops), the outline, the power grid and the feed points.
+ports and chain count (chains grow by the spare flops, to 200 flops in a
+partition and at most 231 at the top), the outline, the power grid and the feed points.
 
 The testbench of record fails its ring run at 1.111 ns on its own timing (its
 first access after a reset lands inside the window that the ring protocol

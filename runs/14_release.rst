@@ -7,7 +7,8 @@ recipe built release 1.2 (release 1.1's levels, the change on the routed top)
 and the 900 MHz grade (both levels in ``build/g900``) side by side, ran each
 one's checks four at a time and the four sign-off runs one at a time. For
 about an hour a recording sign-off of the grade ran beside it in the working
-build (run 13). The run took @TIME@.
+build (run 13). ``make signoff`` took 97 minutes and ``make handoff`` 10;
+the recipe exits with 2, from the grade's failures below.
 
 A first release run, of commit ecac1cf, stopped after 27 minutes: the grade's
 scan inputs reached the partitions 51.8 ps before the mean against a budget
@@ -99,7 +100,54 @@ The worst class of each mode, check and corner:
 Hand-off sets
 -------------
 
-@HANDOFF@
+Release 1.2's set, ``build/handoff``, holds the same 30 files (400 MB) as
+run 12's, and against release 1.1's set 14 files changed and 16 are the same,
+as in run 12; every file read back cleanly, with the same slacks as run 12.
+The grade's set, ``build/g900/handoff``, was built and written (30 files,
+414 MB), and then stopped at its LEF comparison with release 1.2's set (next
+section), before its read-back.
+
+The grade's top after the release run (run 15)
+----------------------------------------------
+
+The grade's hand-off comparison failed in this run: the grade's top had
+release 1.2's outline and pin names, but 698 pin shapes lay elsewhere, since
+the pin placer places by connectivity inside each pin region (the partition's
+own pins, 221 shapes, are the grade's and need not match). Commit 2361131 puts
+every signal pin of the grade's top back at release 1.2's place. The rebuilt
+top's LEF equals release 1.2's in outline, all 790 pins, their directions and
+shapes. It was judged again in the working build of that commit, ``make
+GRADE=900 signoff-grade SIGNOFF_FLAGS=--record`` (run 15), which rebuilt the
+top alone (the partition's inputs did not change) and ran every check of the
+grade:
+
+::
+
+    SIGNOFF OPEN mxu_part_900 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mxu_top_900 (not signed off): 23 passed; failed: electrical; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_north_east.wl_data[22]$_DFF_P_/D 0.3667 ns (at most 0.32), hold15960/Y 0.3618 ns (at most 0.32)
+    VDD        0.437%     2.243%   2.681%   3.0%  pass
+    VSS        0.399%     2.282%   2.682%   3.0%  pass
+    block: 8 x 2076 + 4886 = 21494 delay cells
+
+The project's checks passed: targets of the placed and routed top (46 and
+47), scan shift (16 and 21 chains), four-state reset of both netlists, both
+equivalence proofs, the spare listing, and the partition budgets (data -0.6 ps
+worst at FF against -10 ps, scan -48.2 ps against -80 ps). Flat timing, one
+corner a session, has no endpoint within 50 ps of failing in setup in either
+mode (the ring-to-core crossing at +102.8 ps), and hold at FF is +11.2 ps in
+func and +12.1 ps in shift. The top holds 21,000 cells (4,886 delay cells, SLVT
+3.3%), and the block 8 x 2,076 + 4,886 = 21,494 delay cells. Sign-off gave
+setup +85.1 ps and hold +6.5 ps (FF) at the top, and 343.6 mW.
+
+The top now fails sign-off's slew limit on two pins at SS: a delay cell that
+hold repair on the routed top added drives the wire to ``wl_data[22]`` of the
+north-east stage at 366.7 ps, against 320 ps. The 10 ps slew margin holds at
+global route only, and the routed repair does not keep one. This is open:
+the next run must repair slew after the routed hold repair, or keep the
+margin there, and sign the top off again. The grade's hand-off set was not
+built again from this top.
 
 Cost of the grade
 -----------------

@@ -21,14 +21,22 @@ and [runs/mxu_part_900.png](runs/mxu_part_900.png) (run 14).*
 
 ## Status
 
-Release 1.3 holds two grades of the block. Release 1.2, the block at the
-specification's 800 MHz, is signed off: the release run (run 14), `make
-signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of the
-release commit 909fe19, gave SIGNOFF PASS for the partition (29 checks) and
+Release 1.3 (commit 2361131) holds two grades of the block. Release 1.2, the
+block at the specification's 800 MHz, is signed off: the release run (run
+14), `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean
+clone of commit 909fe19, gave SIGNOFF PASS for the partition (29 checks) and
 the changed top (31 checks) under the release bars, with every figure within
-the record's bounds ([runs/14_release.rst](runs/14_release.rst)). The 900 MHz
-grade, both levels implemented again at 1.111 ns in the same outline and with
-the same pins, with spare cells, is **not signed off**: every check of both
+the record's bounds ([runs/14_release.rst](runs/14_release.rst)); the later
+commits change no input of release 1.2's levels. The release run's hand-off
+comparison found the grade's top pins elsewhere than release 1.2's, so the
+grade's top was rebuilt with release 1.2's pins and judged again in the
+working build of 2361131 (run 15); no clean-checkout release run of that
+commit was made, and there the rebuilt top fails sign-off's electrical check
+on two pins (slew 366.7 ps against 320 ps at SS, at a hold delay cell that
+repair on the routed top put on the wire to the north-east stage), which is
+open work. The 900 MHz grade, both levels implemented again at 1.111 ns in
+the same outline and with the same top pins, with spare cells, is **not
+signed off**: every check of both
 levels passes but the locked testbench's ring run, which fails at 1.111 ns on
 the bench's own timing (its first access after a reset lands inside the window
 that the ring protocol drops), and the checks that need every run to pass
@@ -62,7 +70,7 @@ A release is identified by its commit, named here and in its run record.
 | 1.0 | 1ce5f47 | [08](runs/08_release.rst) | first signed-off release: both levels, both modes, hand-off set and integration notes |
 | 1.1 | 0dee1f3 | [09](runs/09_hold_recovery.rst), [10](runs/10_release.rst) | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels; RTL and testbench unchanged |
 | 1.2 | ae38a3b | [11](runs/11_eco.rst), [12](runs/12_release.rst) | STATUS bit 8 (`nonfinite`) and ID 0x4D585502, as an ECO on release 1.1's routed top; the partition unchanged |
-| 1.3 | 909fe19 | [13](runs/13_grade.rst), [14](runs/14_release.rst) | a 900 MHz grade of both levels beside release 1.2, same function, outline and pins, with spare cells; release 1.2 signed off again, the grade open on the locked testbench's ring run; tests for the extra mutant draws' survivors |
+| 1.3 | 2361131 | [13](runs/13_grade.rst), [14](runs/14_release.rst) | a 900 MHz grade of both levels beside release 1.2, same function, outline and top pins, with spare cells; release 1.2 signed off again (release run of 909fe19), the grade open on the locked testbench's ring run (run 15, working build); tests for the extra mutant draws' survivors |
 
 Release 1.3 holds release 1.2 as it was, the 900 MHz grade's constraints,
 level settings and sign-off configurations, the spare cell and LEF comparison
@@ -72,36 +80,36 @@ scripts, the tests that answer the survivors of the extra mutant draws
 the weight stream's beat order by the weight-fetch unit, SRAM views other
 than the kit's typical ones, or test patterns.
 
-The figures below come from run 14 (release 1.3's run) unless a run is named;
+The figures below come from runs 14 (release 1.3's run) and 15 (the grade's top with release 1.2's pins), as named;
 release 1.2's equal run 11's. Power, IR drop, the SRAM paths' timing and the
 macro area rest on the typical-only SRAM views and are estimates; the grade's
 SRAM power is the specification's figure at 800 MHz.
 
 | Target | Specification | Release 1.2, 800 MHz | 900 MHz grade | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns (grade 1.111 ns), 30 ps setup and 8 ps hold uncertainty | partition: setup +84.8 ps, hold +10.3 ps (FF); top: setup +66.9 ps, hold +9.8 ps (FF) | partition: setup +118.8 ps, hold +11.0 ps (FF); top: setup +40.1 ps, hold +6.4 ps (FF) | 14 |
-| Flat timing across both levels | met | func: setup +56.5 ps (SS), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | one corner a session; func: setup +31.9 ps (SS, `res_ready`), hold +11.2 ps (FF); shift: hold +12.1 ps (FF) | 14 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns (grade 1.111 ns), 30 ps setup and 8 ps hold uncertainty | partition: setup +84.8 ps, hold +10.3 ps (FF); top: setup +66.9 ps, hold +9.8 ps (FF) | partition: setup +118.8 ps, hold +11.0 ps (FF); top: setup +85.1 ps, hold +6.5 ps (FF) | 15 |
+| Flat timing across both levels | met | func: setup +56.5 ps (SS), hold +10.4 ps (FF); shift: hold +10.4 ps (FF) | one corner a session; func: no setup endpoint within 50 ps of failing (run 14, before the pins: +31.9 ps at `res_ready`), hold +11.2 ps (FF); shift: hold +12.1 ps (FF) | 15 |
 | Ring clock | 10 ns, 300 ps uncertainty | output setup +3,769.6 ps (SS), output hold +17.9 ps (FF) | within the top's sign-off slack | 11, 14 |
-| Ring-to-core crossing | one core period | +56.5 ps against 1.25 ns (flat) | +52.7 ps against 1.111 ns (flat) | 14 |
+| Ring-to-core crossing | one core period | +56.5 ps against 1.25 ns (flat) | +102.8 ps against 1.111 ns (flat) | 15 |
 | Modes | func and shift signed off | `scan_en` and `scan_mode` 0 in func and 1 in shift by case analysis | the same | 14 |
 | Throughput | 256 cycles a 1,024-deep row | 256 (`FIGURE sweep_cycles`) | 256 | bench, workload |
 | Results a row | 48 or more | 64 | 64 | bench, workload |
 | Read latency, last activation to first result | fixed | 45, 53, 69 cycles at groups of 32, 64, 128 | the same cycles | bench, workload |
 | Testbench runs | all pass | 12 of 12 at 1.25 ns | 11 of 12 at 1.111 ns: the ring run fails on its own timing | 13, 14 |
-| Outline | 6:1; at most 13,400 um2 partition, 140,700 um2 top | 918.54 x 153.09 um, 6.000:1, 140,619 um2; partition 103.46 x 129.33 um, 13,381 um2 | the same; LEF outlines and pins equal to release 1.2's | 14 |
+| Outline | 6:1; at most 13,400 um2 partition, 140,700 um2 top | 918.54 x 153.09 um, 6.000:1, 140,619 um2; partition 103.46 x 129.33 um, 13,381 um2 | the same; the top's LEF outline and 790 pins equal to release 1.2's | 15 |
 | Utilisation | 52% partition, 58% top logic to start | partition 53.7% routed, centre 66.1% | partition 54.6% routed, centre 65.8% placed | 14 |
 | Channels | at most 12 um | 11.86 and 11.90 um | the same | check-top |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power | partition M1-M6; top signals M1-M7 | the same | 14 |
-| Vt mix | SLVT at most 35% | partition 11.3%, top 5.3%, both levels 10.4% | partition 13.4%, top 3.7%, both levels 12.1% | check-top-routed |
+| Vt mix | SLVT at most 35% | partition 11.3%, top 5.3%, both levels 10.4% | partition 13.4%, top 3.3%, both levels 12.0% | check-top-routed, 15 |
 | Scan | full scan, chains of at most 300 | 16 chains of 198 at most a partition, 21 at the top (longest 230) | 16 chains of 200 a partition, 21 at the top (longest 231), spare flops included; shift simulation passes | 14 |
 | Spare cells | groups within a stated reach (plan) | none | 20 groups a partition (420 gates and flops, 40 tie cells), 10 at the top (210 and 20); every point within 15.0 um (partition) and 18.2 um (top) of a group | 14 |
 | Broadcast latency | at most 3 cycles | 2 cycles to every partition | the same | check-top |
 | Static IR drop | 3% a rail: 0.5% partition, 2.5% top | VDD 0.406% + 2.052%, VSS 0.472% + 2.074% | VDD 0.437% + 2.243%, VSS 0.399% + 2.282% (`make ir-split`); estimates | 14 |
-| Power | | partition 38.3 mW, top with partitions 314.4 mW | partition 41.7 mW, top with partitions 343.5 mW (estimates) | 14 |
+| Power | | partition 38.3 mW, top with partitions 314.4 mW | partition 41.7 mW, top with partitions 343.6 mW (estimates) | 15 |
 | SRAM area per partition | 4,440 to 4,450 um2 | 4,445.3 um2 | 4,445.3 um2 | 14 |
 | SRAM clock leads | at most 75 ps at SS | two over (81.3 and 75.5 ps) | all within: 48.4 to 68.1 ps; read setup +595.9 ps and hold +58.3 ps (SS), write hold +19.7 ps (FF) (estimates) | 14 |
-| Partition minimum input delay at the top's drivers | the partition's budget | 5 ps, not met (-2.8 ps at `pr_rd`, FF) | -10 ps data (met, +2.1 ps at worst), -80 ps scan (met, -54.0 ps at worst) | 14 |
-| Cells | | 15,106 a partition (1,575 delay cells), 19,910 at the top (4,161) | 16,130 a partition (2,076 delay cells), 20,667 at the top (4,959) | 14 |
+| Partition minimum input delay at the top's drivers | the partition's budget | 5 ps, not met (-2.8 ps at `pr_rd`, FF) | -10 ps data (met, -0.6 ps at worst), -80 ps scan (met, -48.2 ps at worst) | 15 |
+| Cells | | 15,106 a partition (1,575 delay cells), 19,910 at the top (4,161) | 16,130 a partition (2,076 delay cells), 21,000 at the top (4,886) | 15 |
 
 The review of the signed-off block gave seven findings, entered in
 `doc/design_review.rst` (C1 to C7), the review of release 1.1's clock change
@@ -143,10 +151,12 @@ caught by the locked testbench. The sign-off command's own mutant check still
 counts the 17 as survivors, since it reads benches of the top alone.
 
 Known weaknesses of the 900 MHz grade: it is not signed off, because the
-locked testbench's ring run fails at 1.111 ns (above); its figures were
+locked testbench's ring run fails at 1.111 ns (above), and its top with
+release 1.2's pins fails the slew limit on two pins at SS (run 15); its
+release run predates the pin fix; its figures were
 recorded from the working build of the release commit (run 13), since the
 sign-off command takes `--release` and `--record` only in separate runs and
-the clean run had the release bars; the top's hold at FF is +6.4 ps, under
+the clean run had the release bars; the top's hold at FF is +6.5 ps, under
 the flow's 12 ps margin; the flow's merged view bounds the scan enables at a
 shift cycle and repairs the stream and scan inputs with 20 ps of hold margin,
 both in the flow alone; the partition's scan inputs take -80 ps, since the top

@@ -63,10 +63,20 @@ functions:
 	$(MAKE) --no-print-directory -j 3 -O function-part function-top function-eco SIGNOFF_CORES=5
 
 test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
-  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs mutant-kills
-	@echo "checks: 16 passed, 0 failed"
+  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs bench-lost-window mutant-kills
+	@echo "checks: 17 passed, 0 failed"
 
-.PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top test
+# LOST WINDOW
+# Release 1.2's bench with the reset's old wait must fail the ring run at
+# 1.111 ns with its own lost-window message, and as it stands must pass.
+BENCH_LOST_WINDOW := $(BUILD)/checks/bench_lost_window
+
+bench-lost-window:
+	@rm -rf $(BENCH_LOST_WINDOW)
+	@tests/bench/lost_window_bad_input.sh $(BENCH_LOST_WINDOW)/old_wait
+	@tests/bench/lost_window_bad_input.sh $(BENCH_LOST_WINDOW)/corrected --corrected
+
+.PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top bench-lost-window test
 
 # SIGN-OFF
 # Every level from the checkout to GDS, release 1.2's change on release 1.1's

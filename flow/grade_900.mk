@@ -32,3 +32,9 @@ FLAT_SESSIONS := slow fast
 
 # Release 1.2's top pins, which the grade's top floorplan keeps.
 TOP_FLOORPLAN_INPUTS := flow/mxu_top_900/pins_release_1.2.tsv
+
+# The SRAMs' power holds at 1.25 ns and scales with frequency at 1.111 ns:
+# the partition's drop is taken at most 1.25 / 1.111 times its run's.
+GRADE_BASE_PERIOD := 1.25
+GRADE_PERIOD := 1.111
+IR_BLOCK_SCALE := $(shell python3 -c 'print(round($(GRADE_BASE_PERIOD) / $(GRADE_PERIOD), 5))')

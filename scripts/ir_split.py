@@ -33,9 +33,16 @@ def main():
     parser.add_argument("--block", required=True, help="the hardened partition's report.json")
     parser.add_argument("--top", required=True, help="the top's report.json")
     parser.add_argument("--limit", type=float, required=True, help="percent of the supply for a rail")
+    parser.add_argument("--block-scale", type=float, default=1.0,
+                        help="factor on the partition's drop, for power that its run leaves out")
     options = parser.parse_args()
 
     block_name, block = level_drops(options.block)
+    if options.block_scale < 1.0:
+        raise SystemExit(f"FAIL: a factor of {options.block_scale} would lower the partition's drop")
+    if options.block_scale != 1.0:
+        block = {net: (drop * options.block_scale, status) for net, (drop, status) in block.items()}
+        print(f"{block_name}'s drops taken x {options.block_scale:.4f}")
     top_name, top = level_drops(options.top)
     failed = 0
     if set(block) != set(top):

@@ -20,6 +20,12 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
+# Each partition draws its own run's power with its nine SRAMs at the grade's
+# clock: the specification's SRAM power at 800 MHz scaled with frequency, an
+# estimate. make grade-power checks the figure against the partition's run.
+[power]
+macro_mw.mxu_part = 43.5
+
 [[macro]]
 name = "mxu_part"
 lef = "build/g900/mxu_part/views/mxu_part.lef"

@@ -63,8 +63,9 @@ functions:
 	$(MAKE) --no-print-directory -j 3 -O function-part function-top function-eco SIGNOFF_CORES=5
 
 test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
-  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs bench-lost-window mutant-kills
-	@echo "checks: 17 passed, 0 failed"
+  early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs grade-power-bad-inputs \
+  bench-lost-window mutant-kills
+	@echo "checks: 18 passed, 0 failed"
 
 # LOST WINDOW
 # Release 1.2's bench with the reset's old wait must fail the ring run at

@@ -60,6 +60,16 @@ $(TOP_EQUIVALENCE)/passed: $(TOP)/equivalence.stamp
 
 equivalence-top: $(TOP_EQUIVALENCE)/passed
 
+# SRAM POWER AT THE GRADE'S CLOCK
+# The partition's run adds the specification's SRAM power at 800 MHz; the
+# top must take each partition with its SRAMs scaled to the grade's clock,
+# and the partition's drop, so scaled, must stay within its limit (the
+# rules are below).
+grade-power:
+	$(call grade_power,$(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_part)/report.json,$(PART)/final.def,signoff/$(SIGNOFF_RUN_mxu_top).toml)
+
+.PHONY: grade-power
+
 # SIGN-OFF OF THE GRADE
 # Both levels from the patched sources to GDS, the project's scripts on
 # them, four at a time, and the sign-off command on each level. A failing
@@ -80,12 +90,38 @@ signoff-grade:
 	      || failed=$$((failed + 1)); \
 	  done; \
 	  $(MAKE) --no-print-directory GRADE=$(GRADE) ir-split || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory GRADE=$(GRADE) grade-power || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory GRADE=$(GRADE) hold-cells || failed=$$((failed + 1)); \
 	  if [ $$failed -gt 0 ]; then echo "the grade's sign-off: $$failed steps failed"; exit 1; fi
 
 .PHONY: spare-cells path-classes equivalence-top signoff-grade
 
 endif
+
+# SRAM POWER, BAD INPUTS
+# A top that takes too little for a partition, and a partition drop that the
+# scaling takes over its limit, must both fail.
+GRADE_BASE_PERIOD ?= 1.25
+GRADE_PERIOD ?= 1.111
+GRADE_POWER_CASES := tests/grade_power
+GRADE_POWER_LIMITS := signoff/mxu_part.limits.toml
+# grade_power BLOCK REPORT, DEF, TOP CONFIGURATION
+define grade_power
+python3 scripts/grade_power.py --block $(1) --def $(2) --limits $(GRADE_POWER_LIMITS) --top-config $(3) \
+  --base-period $(GRADE_BASE_PERIOD) --period $(GRADE_PERIOD) --ir-limit 0.5
+endef
+
+
+grade-power-bad-inputs:
+	@$(call grade_power,$(GRADE_POWER_CASES)/block.json,$(GRADE_POWER_CASES)/part.def,$(GRADE_POWER_CASES)/top.toml) > /dev/null \
+	  || { echo "the good case failed"; exit 1; }
+	@! $(call grade_power,$(GRADE_POWER_CASES)/block.json,$(GRADE_POWER_CASES)/part.def,$(GRADE_POWER_CASES)/top_low.toml) > /dev/null \
+	  || { echo "a top taking too little passed"; exit 1; }
+	@! $(call grade_power,$(GRADE_POWER_CASES)/high_drop.json,$(GRADE_POWER_CASES)/part.def,$(GRADE_POWER_CASES)/top.toml) > /dev/null \
+	  || { echo "a drop over the limit passed"; exit 1; }
+	@echo "grade power bad inputs: both failed, as they must"
+
+.PHONY: grade-power-bad-inputs
 
 # LEF COMPARISON
 # Copies of the partition's abstract with one pin moved and with a wider

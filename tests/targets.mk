@@ -95,10 +95,12 @@ reset-x-bad-input:
 # The drops of the two levels add on each rail, and the rail may drop 3% of
 # the supply in all. The reports are the sign-off runs' own.
 IR_RAIL_LIMIT := 3.0
+# A grade may take the partition's drop larger than its run gives.
+IR_BLOCK_SCALE ?= 1.0
 
 ir-split:
 	python3 scripts/ir_split.py --block $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_part)/report.json \
-	  --top $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json --limit $(IR_RAIL_LIMIT)
+	  --top $(SIGNOFF_OUT)/$(SIGNOFF_RUN_mxu_top)/report.json --limit $(IR_RAIL_LIMIT) --block-scale $(IR_BLOCK_SCALE)
 
 # A rail over the limit and a drop that cannot be read must both fail.
 ir-split-bad-inputs:

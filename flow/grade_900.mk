@@ -38,3 +38,7 @@ TOP_FLOORPLAN_INPUTS := flow/mxu_top_900/pins_release_1.2.tsv
 GRADE_BASE_PERIOD := 1.25
 GRADE_PERIOD := 1.111
 IR_BLOCK_SCALE := $(shell python3 -c 'print(round($(GRADE_BASE_PERIOD) / $(GRADE_PERIOD), 5))')
+
+# The grade's routed top is timed again on sign-off's extraction, which read
+# a delay cell's wire over the slew limit and hold 6 ps below the flow's.
+TOP_FINISH_FROM := 5_4_repair

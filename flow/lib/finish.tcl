@@ -1,6 +1,10 @@
 set flow_corners {slow fast}
 source flow/lib/start.tcl
-open_stage 5_3_eco
+# A level may add a stage of its own after the repair on extracted wires.
+if {![info exists finish_from]} {
+  set finish_from 5_3_eco
+}
+open_stage $finish_from
 
 # FILL
 # Every gap in the rows gets a filler, so that the wells and rails run on.

@@ -66,8 +66,20 @@ $(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call layout_stage,$(TOP_LEVEL),flow/lib/route_eco.tcl,$(TOP),5_3_eco)
 
-$(TOP)/finish.stamp: $(TOP)/5_3_eco.odb FORCE
-	$(call content_stamp,$(TOP)/5_3_eco.def $(TOP_LAYOUT_COMMON) flow/lib/finish.tcl,$(TOP_SETTINGS))
+# REPAIR ON SIGN-OFF'S EXTRACTION
+# A level that sets TOP_FINISH_FROM to 5_4_repair times the routed top again
+# on the extraction that sign-off uses, and mends what that shows.
+TOP_FINISH_FROM ?= 5_3_eco
+
+$(TOP)/repair.stamp: $(TOP)/5_3_eco.odb FORCE
+	$(call content_stamp,$(TOP)/5_3_eco.def $(TOP_LAYOUT_COMMON) flow/lib/parasitics_repair.tcl flow/lib/extract.tcl \
+	  flow/eco/place.tcl flow/lib/timing_report.tcl,$(TOP_SETTINGS))
+
+$(TOP)/5_4_repair.odb: $(TOP)/repair.stamp
+	$(call layout_stage,$(TOP_LEVEL),flow/lib/parasitics_repair.tcl,$(TOP),5_4_repair)
+
+$(TOP)/finish.stamp: $(TOP)/$(TOP_FINISH_FROM).odb FORCE
+	$(call content_stamp,$(TOP)/$(TOP_FINISH_FROM).def $(TOP_LAYOUT_COMMON) flow/lib/finish.tcl,$(TOP_SETTINGS))
 
 $(TOP)/final.odb: $(TOP)/finish.stamp
 	$(call layout_stage,$(TOP_LEVEL),flow/lib/finish.tcl,$(TOP),final)

@@ -27,3 +27,9 @@ set cts_options {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
 # Two scan links into the south-west stage ended 16 ps over the 320 ps slew
 # limit at SS once extracted, so repair at global route keeps a margin.
 set design_repair_options {-slew_margin 10}
+
+# REPAIR ON SIGN-OFF'S EXTRACTION
+# The router's extraction read a delay cell's 126 um wire at 14.2 fF where
+# sign-off's reads 18.6 (slew 278 against 367 ps at SS), and hold at FF 6 ps
+# better, so the top is timed again on sign-off's extraction before fill.
+set finish_from 5_4_repair

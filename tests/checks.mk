@@ -96,7 +96,7 @@ SIGNOFF_ONE = flock $(abspath $(dir $(SIGNOFF_OUT)))/signoff.lock
 SIGNOFF_LAYOUTS := gds-part views-part gds-eco synth-eco
 SIGNOFF_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan-shift-part scan-shift-top \
   reset-x reset-x-eco reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top \
-  part-input-arrivals port-clock-paths equivalence-eco
+  part-input-arrivals port-clock-paths sync-settling equivalence-eco
 
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-release-1.2 signoff-grade-900

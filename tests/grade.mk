@@ -78,7 +78,7 @@ grade-power:
 GRADE_LAYOUTS := gds-part views-part gds-top
 GRADE_CHECKS := timing-top sram-paths check-part check-top check-top-routed scan-shift-part scan-shift-top \
   reset-x-netlist reset-x-layout flat-timing delay-cells-part delay-cells-top part-input-arrivals \
-  port-clock-paths equivalence-part equivalence-top spare-cells path-classes pictures
+  port-clock-paths sync-settling equivalence-part equivalence-top spare-cells path-classes pictures
 
 signoff-grade:
 	$(MAKE) --no-print-directory -j 4 GRADE=$(GRADE) $(GRADE_LAYOUTS)

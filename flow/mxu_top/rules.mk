@@ -163,6 +163,26 @@ $(SIGNED_TOP)/port_clock_paths.txt: $(SIGNED_TOP)/final.spef scripts/port_clock_
 
 port-clock-paths: $(SIGNED_TOP)/port_clock_paths.txt
 
+# SYNCHRONISERS
+# Each two-flop synchroniser's settling time at SS; a name that matches no
+# synchroniser must fail the script.
+$(SIGNED_TOP)/sync_settling.txt: $(SIGNED_TOP)/final.spef scripts/sync_settling.tcl $(TOP_SDC)
+	@rm -f $@.part $@.bad
+	@SYNC_NETLIST=$(SIGNED_TOP)/final.v SYNC_SPEF=$(SIGNED_TOP)/final.spef SYNC_SDC=$(TOP_SDC) \
+	  SYNC_PART_LIBERTY=$(PART_VIEWS)/mxu_part_slow.lib SYNC_REPORT=$@.part \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/sync_settling.tcl > $(SIGNED_TOP)/sync_settling.log 2>&1 \
+	  || { tail -n 20 $(SIGNED_TOP)/sync_settling.log; rm -f $@.part; exit 1; }
+	@! SYNC_NETLIST=$(SIGNED_TOP)/final.v SYNC_SPEF=$(SIGNED_TOP)/final.spef SYNC_SDC=$(TOP_SDC) \
+	  SYNC_PART_LIBERTY=$(PART_VIEWS)/mxu_part_slow.lib SYNC_REPORT=$@.bad SYNC_INSTANCES=u_no_such_sync \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/sync_settling.tcl > $(SIGNED_TOP)/sync_settling_bad.log 2>&1 \
+	  || { echo "a synchroniser name that matches nothing passed"; rm -f $@.part; exit 1; }
+	@grep -q "u_no_such_sync.first_stage matches 0 instances" $(SIGNED_TOP)/sync_settling_bad.log \
+	  || { tail -n 5 $(SIGNED_TOP)/sync_settling_bad.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+sync-settling: $(SIGNED_TOP)/sync_settling.txt
+
 # PARTITION INPUT ARRIVALS
 # The earliest change at the partitions' inputs in flat timing, against the
 # partition registers' mean clock arrival, by interface and corner. The
@@ -355,7 +375,7 @@ ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=900 handoff
 endif
 
-.PHONY: views-top delay-cells-top hold-cells part-input-arrivals port-clock-paths handoff
+.PHONY: views-top delay-cells-top hold-cells part-input-arrivals port-clock-paths sync-settling handoff
 
 # FEED POINTS
 # Sign-off's drop analysis takes the pads on the M9 straps from the grid of

@@ -1,24 +1,11 @@
 source scripts/flat_design.tcl
+source scripts/worst_paths.tcl
 
 # BOUNDARY
 # A path crosses a partition's edge where it passes one of the partition
 # instances' pins. Paths between registers of the two levels are also
 # reported apart from those that start or end at a port.
 set boundary [get_pins -of_objects [get_cells $partitions]]
-
-proc worst_path {kind corner args} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 \
-    -endpoint_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  lindex $paths 0
-}
-
-proc path_line {label path} {
-  format "%-36s %9.1f  %s -> %s" $label [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}
 
 # SUMMARY
 set report [open $report_file w]
@@ -33,7 +20,17 @@ foreach corner $flat_corners {
         close $report
         fail "no $check path ($scope) at the $corner corner in $mode"
       }
-      puts $report [path_line "worst_${check}_${scope}_${corner}_ps" $path]
+      set line [path_line "worst_${check}_${scope}_${corner}_ps" $path]
+      set slack [get_property $path slack]
+      if {$scope eq "all"} {
+        set all_slack $slack
+      }
+      set problem [summary_check $kind $corner $scope $slack $all_slack]
+      if {$problem ne ""} {
+        close $report
+        fail "$problem in $mode"
+      }
+      puts $report $line
     }
   }
 }

@@ -64,8 +64,8 @@ functions:
 
 test: model-check model-check-eco unit-scale-store ir-split-bad-inputs functions reset-x reset-x-eco ci \
   early-part early-top design-grade spare-cells-bad-inputs lef-pins-bad-inputs grade-power-bad-inputs \
-  bench-lost-window mutant-kills
-	@echo "checks: 18 passed, 0 failed"
+  bench-lost-window flat-summary-bad-input mutant-kills
+	@echo "checks: 19 passed, 0 failed"
 
 # LOST WINDOW
 # Release 1.2's bench with the reset's old wait must fail the ring run at
@@ -77,7 +77,15 @@ bench-lost-window:
 	@tests/bench/lost_window_bad_input.sh $(BENCH_LOST_WINDOW)/old_wait
 	@tests/bench/lost_window_bad_input.sh $(BENCH_LOST_WINDOW)/corrected --corrected
 
-.PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top bench-lost-window test
+# FLAT SUMMARY
+# On a small two-clock netlist whose first path group does not hold the worst
+# path, the flat report's summary must name the timer's worst path, and its
+# cross-check must refuse the first group's path.
+flat-summary-bad-input:
+	@rm -rf $(BUILD)/checks/flat_summary
+	@bash tests/flat_summary/run.sh $(BUILD)/checks/flat_summary
+
+.PHONY: model-check unit-scale-store function-part function-top functions design-grade early-part early-top bench-lost-window flat-summary-bad-input test
 
 # SIGN-OFF
 # Every level from the checkout to GDS, release 1.2's change on release 1.1's

@@ -121,6 +121,7 @@ $(SIGNED_TOP)/final.spef: $(SIGNED_TOP)/final.odb flow/lib/parasitics.tcl $(TOP_
 	$(call layout_stage,$(TOP_LEVEL),flow/lib/parasitics.tcl,$(SIGNED_TOP),final_spef)
 
 FLAT_INPUTS := $(SIGNED_TOP)/final.spef $(PART)/final.spef $(TOP_SDC) constraints/sram_derates.sdc scripts/flat_timing.tcl \
+  scripts/worst_paths.tcl \
   scripts/flat_design.tcl
 
 # FLAT_SESSIONS lists the corners of each timer session, joined by commas.

@@ -686,8 +686,11 @@ The section was revised for them, and the figures are from run 13.
      - should fix
      - Sign-off's drop analysis runs on the grade at its own activity. The
        SRAMs' power is the specification's figure at 800 MHz, so the SRAM
-       share of the figure is low by about an eighth; it stays an estimate.
-     - Sign-off's ir check of both levels and ``make GRADE=900 ir-split``.
+       share of the figure was low by about an eighth. Since release 1.3 the
+       top takes each partition with that share scaled to 1.111 ns, and the
+       partition's drop is bounded by the same ratio (an estimate).
+     - Sign-off's ir check of both levels, ``make GRADE=900 ir-split`` and
+       ``make GRADE=900 grade-power``.
    * - G10
      - Nothing holds SLVT under 35%.
      - should fix
@@ -746,3 +749,112 @@ The section was revised for them, and the figures are from run 13.
      - Corrected: 847.5 ps of hold delay, 14 full adders, the overlapping
        column-sum classes, the launch fanouts.
      - The plan's table.
+
+Review of the testbench's ring reset timing
+-------------------------------------------
+
+The testbench's reset of both domains was corrected for release 1.3 (its
+ring accesses now wait for ring edges counted from the rise of
+``ring_rst_n``). A reviewer who had only the interface specification's
+section "Resets", the bench's lost-window checks and the correction's diff
+looked for a weakened check, a window now missed and a timing that still
+depends on the ratio of the two clock periods. Nine findings came out; the
+bench is locked again with the corrected text, so they are answered by runs
+or listed, not by further bench changes. The runs are those of run 16's
+bench sweep (``runs/15_release.rst``, "The testbench's ring reset timing").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - T1
+     - The access that the core reset must find open no longer goes through
+       ``ring_send``; whatever else that task did is skipped, which could
+       weaken the check that the access is made after the reset.
+     - remark
+     - ``ring_send`` only drives the packet, waits one ring falling edge,
+       drops valid and returns the take edge; the new code returns the same
+       edge. The ring log, the answer's wait and the checks on the answer
+       (made on the reset registers, after the reset) are unchanged. A run
+       that forces the old answer was not made.
+     - The core_reset run in both forms at seven periods and three ring
+       offsets (42 runs, all pass).
+   * - T2
+     - After the reset of both domains the first stimulus now starts up to
+       about 20 ns later, so a port that took a beat before its ready rose
+       would be seen less often.
+     - remark
+     - The ready checks run at every core edge whatever the stimulus
+       (``wt_ready``, ``act_ready`` and ``res_valid`` low from edge 3 to the
+       fifth edge after the rise), and the core_reset run offers beats on
+       every port through the reset and two edges after it, which the
+       correction does not move. At 1.25 ns the first access is presented at
+       the same ring edge as before.
+     - The core_reset run (offered beats), every run's edge checks.
+   * - T3
+     - The open access now relies on ``rst_n`` falling within two core
+       cycles of the take, before the ring stage's request reaches the
+       registers; at a core period over about 2 ns, or with one more wait
+       before the fall, the access could be made before the reset again.
+     - weakness
+     - Listed. ``core_reset_offered`` drops ``rst_n`` at its first core
+       falling edge; the bench's comment bounds the timing at 2 ns, and the
+       block is run at 1.0 to 1.3 ns. No assertion was added, since the bench
+       is locked again.
+     - The sweep (1.0 to 1.3 ns, three offsets): the core_reset run passes
+       everywhere, where before the correction it failed at 1.05, 1.15, 1.2
+       and 1.3 ns.
+   * - T4
+     - Where a core falling edge coincides with the ring rising edge of the
+       take, the valid drop races the ring stage's sampling.
+     - weakness
+     - Run at the coincidence: 1.0 ns with the ring clock offset 3.0 ns puts
+       every ring rising edge on a core falling edge. The core_reset,
+       ring_reset and ring runs pass there, and at offsets 3.5 and 0.5 ns at
+       1.0, 1.1 and 1.3 ns.
+     - 27 runs of form a (release 1.2's bench) at those points.
+   * - T5
+     - The new wait in the reset does not check that ``ring_rst_n`` rose in
+       this reset, so a stale rise edge would end it at once.
+     - remark
+     - The reset task raises ``ring_rst_n`` itself before the wait, in the
+       same task, so the rise edge is always this reset's.
+     - Reading of the reset task; the sweep.
+   * - T6
+     - The ring clock's start offset is not range-checked; a negative value
+       never starts the clock.
+     - remark
+     - Such a run cannot pass: at -1 ns the ring run ends on the watchdog
+       with BENCH FAIL. At 0 ns it passes. Listed.
+     - The ring run at 1.111 ns with offsets -1 and 0 ns.
+   * - T7
+     - The "meant to be served" mark is set by ``ring_drive`` and cleared by
+       ``ring_drive_lost`` only; a packet presented by assigning the ports
+       directly would inherit a stale mark.
+     - weakness
+     - Every packet of the bench and of release 1.2's patch is presented
+       through one of the two tasks (``ring_in_valid`` is set to 1 nowhere
+       else), so no mark is stale today. Listed for later changes.
+     - A search of both forms of the bench; the message fired in none of the
+       756 sweep runs.
+   * - T8
+     - A packet marked lost that lands outside the lost window is neither
+       flagged nor kept as lost.
+     - remark
+     - The ring_reset run places its lost packets by ring edges counted from
+       the fall and the rise, and checks that each is never served and that
+       the packet at the third edge after the rise is. A lost-marked packet
+       moved out of the window would be served and not flagged. Listed.
+     - The ring_reset run in the sweep.
+   * - T9
+     - The new failure should be seen to fire.
+     - remark
+     - Release 1.2's bench with the reset's old wait fails the ring run at
+       1.111 ns with the new message, at ring edge 8 after ``ring_rst_n``
+       fell (2 after it rose).
+     - ``make bench-lost-window``, part of ``make test``.

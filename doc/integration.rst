@@ -51,46 +51,46 @@ Release 1.3 adds a second grade of the block at 1.111 ns (900 MHz) at SS, for
 a product that needs a faster tile in the same slot. It has release 1.2's
 function (ID 0x4D585502 and STATUS bit 8 alike), outline and pins, and is
 built from the same sources in ``build/g900`` (``make GRADE=900``). Release
-1.2's set stays the block at 800 MHz.
+1.2's set stays the block at 800 MHz. The grade's figures are from run 16.
 
 What changes for chip integration:
 
-- The core clock is 1.111 ns. Every latency and the throughput stay the same
-  in cycles, so they are 11% shorter in time.
-- Every view is new: GDS, netlist, Liberty at SS, TT and FF, SPEF and the
-  standalone constraints of each mode and corner, in
-  ``build/g900/handoff``. ``make handoff`` builds it beside release 1.2's set
-  and compares the top's LEF with release 1.2's (``scripts/lef_pins.py``):
-  outline, pin names, directions and shapes must be equal, and are on the
-  top of release 1.3's commit (run 15). The partition's pins are the
-  grade's own and are only listed. The set of the top with release 1.2's
-  pins has not been built yet, since that top still fails the slew limit on
-  two pins (run 15).
-- Power and IR drop rise with the clock: the partition draws 41.7 mW
-  (38.3 at 800 MHz) and the top with its partitions 343.6 mW (314.4), and
-  the rails drop 2.681% (VDD) and 2.682% (VSS) of the 3% allowed, the
-  partition 0.437% and 0.399% and the top 2.243% and 2.282% (estimates, the
-  SRAMs at their 800 MHz figure).
-- Both levels carry spare cells for metal-only changes: 20 groups in each
-  partition and 10 at the top, each of 21 gates and flops and two tie cells
-  (the plan's section "900 MHz grade").
-  Their inputs are tied low, their outputs open, and their flops on the core
-  clock and in the scan chains. ``scripts/spare_cells.py`` lists them by kind
-  and place from a routed DEF.
-- The partition's minimum input delays are -10 ps for data and -45 ps for
+- Period: the core clock is 1.111 ns. Every latency and the throughput stay
+  the same in cycles, so they are 11% shorter in time. ``ring_clk`` stays at
+  10 ns.
+- Views: every view is new: GDS, netlist, Liberty at SS, TT and FF, SPEF and
+  the standalone constraints of each mode and corner, in
+  ``build/g900/handoff``. ``make handoff`` builds it beside release 1.2's set,
+  reads it back, and compares the top's LEF with release 1.2's
+  (``scripts/lef_pins.py``): the outline, the pin names, directions and
+  shapes are equal, so the grade drops into release 1.2's slot. The
+  partition's pins are the grade's own and are only listed.
+- Power: a partition draws 41.7 mW with its SRAMs at the specification's
+  800 MHz figure and 43.2 mW with that figure scaled to 1.111 ns (38.3 mW at
+  800 MHz), and the tile 357.6 mW with each partition taken at 43.5 mW
+  (314.4 mW at 800 MHz). All are estimates.
+- IR drop: the rails drop 2.829% (VDD) and 2.828% (VSS) of the 3% allowed:
+  the top 2.338% and 2.379%, and the partition at most 0.492% and 0.449%,
+  its run's drop (0.437% and 0.399%, SRAMs at the 800 MHz figure) taken
+  1.25 / 1.111 times, which bounds the drop with the SRAMs scaled (``make
+  GRADE=900 grade-power``). The feed points are release 1.2's. Estimates.
+- Spare cells: both levels carry spare groups for metal-only changes, 20 in
+  each partition and 10 at the top, each of 21 gates and flops and two tie
+  cells (the plan's section "900 MHz grade"). Their inputs are tied low,
+  their outputs open, and their flops on the core clock and in the scan
+  chains, so the chains grow to 200 flops in a partition and at most 231 at
+  the top. ``scripts/spare_cells.py`` lists them by kind and place from a
+  routed DEF.
+- The partition's minimum input delays are -10 ps for data and -80 ps for
   scan inputs, against the registers' mean clock arrival. This matters only
   to a chip that re-uses the partition on its own.
+- The two-flop synchronisers on the core clock keep at least 966 ps of
+  settling time at SS (1,095 ps at 800 MHz).
 
-What does not change: the ports and their budgets in absolute terms, the
-modes, ``ring_clk`` and its budgets, the resets, the ring protocol, the scan
-ports and chain count (chains grow by the spare flops, to 200 flops in a
-partition and at most 231 at the top), the outline, the power grid and the feed points.
-
-The testbench of record fails its ring run at 1.111 ns on its own timing (its
-first access after a reset lands inside the window that the ring protocol
-drops), so the grade's sign-off keeps that run, the checks that need it and
-their gate simulations open (run 13). Release 1.2's sign-off runs the same
-RTL's testbench, coverage and mutants at 1.25 ns.
+What does not change: the ports, their pins and their budgets in absolute
+terms, the modes, ``ring_clk`` and its budgets, the resets, the ring
+protocol, the register map, the scan ports and chain count, the outline, the
+layers, the power grid and the feed points.
 
 Delivered views
 ---------------

@@ -1372,8 +1372,11 @@ The request reaches the core through a two-flop synchroniser, and the
 register block takes the word only at the edge after the second stage rises,
 at least two core periods after the request could first be captured. A word
 that settles within one core period has therefore settled with a period in
-hand, as at 800 MHz. The bound is not widened. The synchronisers' MTBF at
-1.111 ns has not been computed.
+hand, as at 800 MHz. The bound is not widened. Each two-flop synchroniser
+keeps at least 966 ps of settling time at SS at 1.111 ns (1,095 ps at
+1.25 ns), and with the first-stage flops' resolution constant from the kit's
+transistor netlists (12.6 to 13.5 ps at SS) the worst MTBF is about 1e28 s
+(``make sync-settling``, ``make mtbf``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1453,19 +1456,36 @@ place and fails on a missing or broken group, a loaded output, an untied
 input, a spare flop off the clock or a point of the area further than 20 um
 from every group.
 
-The locked testbench
-~~~~~~~~~~~~~~~~~~~~
+The testbench's ring reset timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench's ring run presents its first access after its own reset of
-both domains eight core cycles after ``rst_n`` rises. At 1.111 ns that lands on
-the second ``ring_clk`` edge after ``ring_rst_n`` rises, which the
-specification and the bench's own checks count as lost, so the design drops
-it and the run waits for an answer. The run fails the same way with release
-1.1's RTL at 1.2, 1.1 and 1.0 ns and passes at 1.25 and 1.15 ns. The bench is
-locked for this job, so the ring run and the checks that need it (the gate
-simulations of it, coverage and mutants) stand as open items of the grade.
-Release 1.2's configuration runs the same RTL's bench, coverage and mutants at
-1.25 ns.
+The testbench's ring run presented its first access after its own reset of
+both domains eight core cycles after ``rst_n`` rose, which at 1.111 ns landed
+on the second ``ring_clk`` edge after ``ring_rst_n`` rose, inside the window
+that the specification drops. The bench was corrected for release 1.3: the
+reset also waits for ring edge 2 after the rise, and the access that a core
+reset must find open drops ``rst_n`` within two core cycles of the take. A
+packet that a run means to be served and that is presented inside the lost
+window fails with its own message. The grade's bench, coverage, mutants and
+gate simulations run at 1.111 ns. One check of the locked release 1.2 patch
+(the non-finite search of the specials run) assumes that the ring period is a
+whole number of core periods and fails at 1.15, 1.2 and 1.3 ns at some ring
+phases; it passes at 1.0, 1.05, 1.111 and 1.25 ns.
+
+Repair on sign-off's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's own extraction reads some nets' coupling below OpenROAD's
+extractor, which sign-off uses with the same rules: on the grade's top a
+delay cell at the driver's end of a 126 um wire read 278 ps of slew at SS in
+the flow and 367 ps (over the 320 ps limit) in sign-off, and hold at FF read
+5.8 ps better in the flow. The grade's top therefore has a stage after the
+repair on extracted wires (``5_4_repair``) that extracts with OpenROAD's
+extractor and the platform's cut resistances, moves a delay cell whose
+output breaks the slew limit next to its only load, gives each endpoint under
+the 12 ps hold margin at FF a delay cell, routes only the nets it touched and
+repeats on a new extraction until nothing is left. Release 1.2's levels do
+not take the stage; their sign-off figures stand.
 
 Checks the project writes
 -------------------------

@@ -119,41 +119,71 @@ The ring run fails at 1.111 ns in every form that sign-off runs it:
 
 ``ring_rst_n`` rose at ring edge 6, and the bench presented its first access
 at edge 8, the second after the rise, which its own checks and the
-specification count as lost. Its reset of both domains waits eight core
-cycles after ``rst_n`` rises before the access, which is one ring cycle or
-less at 1.111 ns. The same Verilator build with release 1.1's RTL and
-testbench fails the same way:
+specification count as lost. Its reset of both domains waited eight core
+cycles after ``rst_n`` rose before the access, which is one ring cycle or
+less at 1.111 ns.
+
+The bench was corrected for release 1.3 (run 16, ``runs/15_release.rst``):
+the reset now also waits for ring edge 2 after ``ring_rst_n`` rises, and the
+access that a core reset must find open drops ``rst_n`` within two core
+cycles of the take. The table is redone with the whole bench, every run of
+it, before and after the correction, on release 1.2's RTL (release 1.2's
+form of the bench, with the release 1.2 patch) and on release 1.1's RTL
+(release 1.1's form), at seven core periods and three phases of the ring
+clock (start offsets of 3.3 ns, the bench's default, 0.37 ns and 7.1 ns).
+Each entry gives the runs that pass, of twelve, at the three offsets.
 
 .. list-table::
    :header-rows: 1
 
    * - Core period
-     - Ring run, release 1.2's RTL
-     - Ring run, release 1.1's RTL
-   * - 1.25 ns
-     - passes
-     - passes
-   * - 1.2 ns
-     - fails
-     - fails
-   * - 1.15 ns
-     - passes
-     - not run
+     - Release 1.2's form, before
+     - Release 1.2's form, after
+     - Release 1.1's form, after
+   * - 1.0 ns
+     - 6 (at 3.3 ns)
+     - 12, 12, 12
+     - 12, 12, 12
+   * - 1.05 ns
+     - 10 (at 3.3 ns)
+     - 12, 12, 12
+     - 12, 12, 12
    * - 1.111 ns
-     - fails
-     - fails
-   * - 1.1, 1.0, 0.9 ns
-     - fails
-     - fails (1.0 ns run)
+     - 11 (at 3.3 ns)
+     - 12, 12, 12
+     - 12, 12, 12
+   * - 1.15 ns
+     - 10 (at 3.3 ns)
+     - 12, 11, 11
+     - 12, 12, 12
+   * - 1.2 ns
+     - 9 (at 3.3 ns)
+     - 11, 12, 12
+     - 12, 12, 12
+   * - 1.25 ns
+     - 12 (at 3.3 ns)
+     - 12, 12, 12
+     - 12, 12, 12
+   * - 1.3 ns
+     - 10 (at 3.3 ns)
+     - 11, 11, 11
+     - 12, 12, 12
 
-The bench is locked for this job, so the ring run, its gate simulations and
-the coverage and mutant checks that need every run to pass stand in
-``tb/pending`` under the locked list's row for speed work. The other eleven
-runs pass at 1.111 ns. Release 1.2's configuration runs the same RTL's bench,
-coverage and mutants at 1.25 ns in CI.
+Before the correction the ring run failed at every period but 1.25 and
+1.15 ns, and the core_reset run (its access open during the core reset)
+at 1.05, 1.15, 1.2 and 1.3 ns. After it, every run of release 1.1's form
+passes everywhere, and of release 1.2's form every run but specials at
+1.15 ns (two offsets), 1.2 ns (one) and 1.3 ns (all three), which is a
+listed miss: the failing check is in the non-finite part that the locked
+release 1.2 patch adds to the specials run, whose search for the ROWS edge
+assumes that every timed access crosses at the same phase of the core clock,
+true only where the ring period is a whole number of core periods (1.0 and
+1.25 ns, and 1.111 ns within a picosecond a ring cycle). It failed the same
+way before the correction. The bench's FIGURE lines are the same before and
+after at every period.
 
 What was not run
 ----------------
 
-The synchronisers' MTBF at 1.111 ns, a trial metal-only change on the grade's
-spares, and a 40 um spare route timed at SS.
+The synchronisers' MTBF at 1.111 ns (given since, in run 16), a trial
+metal-only change on the grade's spares, and a 40 um spare route timed at SS.

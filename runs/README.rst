@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something; its record is the file named.
 Slacks are in ps at the SS corner unless marked, hold at the corner where it
 is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` (and the grade's
-``mxu_part_900.png`` and ``mxu_top_900.png``, from run 14) are made from each
+``mxu_part_900.png`` and ``mxu_top_900.png``, from run 16) are made from each
 level's routed DEF by ``flow/lib/picture.tcl`` and ``flow/mxu_top/picture.tcl``
 (``make pictures``), and reduced with ImageMagick (``convert -resize 600x``
 and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
@@ -230,6 +230,40 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - 0
      - as runs 11 and 13
      - ``14_release.rst``
+   * - 15
+     - 900 MHz grade, top
+     - the grade's top rebuilt with release 1.2's pins, in the working build:
+       the electrical check fails on two pins (slew at SS)
+     - +118.8, +85.1
+     - 0
+     - +11.0, +6.5 (FF)
+     - 0 violations
+     - 0
+     - as run 13
+     - ``14_release.rst``
+   * - 16
+     - both grades
+     - the record run of release 1.3 from a clean checkout: corrected
+       testbench, the grade's top repaired on sign-off's extraction; SIGNOFF
+       PASS for all four configurations, figures recorded; hand-off sets
+     - release 1.2 as run 11; grade +118.8, +85.1
+     - 0
+     - release 1.2 as run 11; grade +11.0, +12.0 (FF)
+     - 0 violations
+     - 0
+     - as run 13
+     - ``15_release.rst``
+   * - 17
+     - both grades
+     - the release run of release 1.3 from a clean checkout of the commit
+       that adds run 16's record, with the release bars
+     - as run 16
+     - 0
+     - as run 16
+     - 0 violations
+     - 0
+     - as run 16
+     - ``15_release.rst``
    * - mutants
      - both
      - function checks

@@ -26,7 +26,7 @@ mxu_part_900,excepted_endpoints,0
 mxu_part_900,exceptions,2
 mxu_part_900,hold_slack_ns,0.01099
 mxu_part_900,period_ns,1.111
-mxu_part_900,power_mw,41.739
+mxu_part_900,power_mw,41.7389
 mxu_part_900,setup_slack_ns,0.11877
 mxu_part_900,synth_cells,12380
 mxu_part_900,timed_endpoints,14474
@@ -52,19 +52,19 @@ mxu_top_900,bench_fiverow_cycles,263
 mxu_top_900,bench_groupswitch_idle_cycles,0
 mxu_top_900,bench_row_outputs,64
 mxu_top_900,bench_sweep_cycles,256
-mxu_top_900,cell_area_um2,3331.37
+mxu_top_900,cell_area_um2,3333.82
 mxu_top_900,core_area_um2,140619
 mxu_top_900,die_area_um2,140619
 mxu_top_900,excepted_endpoints,436
 mxu_top_900,exceptions,12
-mxu_top_900,hold_slack_ns,0.006451
+mxu_top_900,hold_slack_ns,0.012005
 mxu_top_900,max_delays_ns,1.111
 mxu_top_900,period_ns,1.111
-mxu_top_900,power_mw,343.553
-mxu_top_900,setup_slack_ns,0.085056
+mxu_top_900,power_mw,357.644
+mxu_top_900,setup_slack_ns,0.085055
 mxu_top_900,synth_cells,10276
 mxu_top_900,timed_endpoints,23555
-mxu_top_900,wire_length_um,547669
+mxu_top_900,wire_length_um,547771
 mxu_top_eco,bench_fiverow_cycles,263
 mxu_top_eco,bench_groupswitch_idle_cycles,0
 mxu_top_eco,bench_row_outputs,64

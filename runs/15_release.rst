@@ -3,7 +3,7 @@ Release 1.3, recorded and released
 
 Run 16: a clean clone of commit 58a6f2e, with six layout threads, ``make
 signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``; its figures are
-``runs/signoff.csv``. Run 17: a clean clone of the release commit, which adds run 16's record and
+``runs/signoff.csv``. Run 17: a clean clone of the release commit 7e77d9c, which adds run 16's record and
 its documents to run 16's inputs and changes no input of a level, ``make
 signoff SIGNOFF_FLAGS=--release SIGNOFF_ONE=`` (the two grades' sign-off runs
 side by side rather than one at a time) and then ``make handoff``.
@@ -48,12 +48,66 @@ groups) and the path classes. Sign-off's bench ran every run of the corrected
 testbench at 1.111 ns for the grade and 1.25 ns for release 1.2, with coverage,
 mutants and the gate simulations of both netlists passing.
 
+``make handoff`` (run 16) built both sets and read them back in a plain timer
+session. Release 1.2's set: 14 files changed against release 1.1's and 16
+the same, as in run 12. The grade's set read back, the top at its worst with
++104.6 ps of setup at SS (func) and +12.0 ps of hold at FF, and its LEF
+compared with release 1.2's:
+
+::
+
+    mxu_top: outline 918.54 x 153.09 and 790 pins, their directions and shapes equal in build/handoff/mxu_top/mxu_top.lef and build/g900/handoff/mxu_top/mxu_top.lef
+    mxu_part: 221 differences between build/handoff/mxu_part/mxu_part.lef and build/g900/handoff/mxu_part/mxu_part.lef
+
+The partition's pins are the grade's own and are only listed.
+
+CI (``.ci/run`` with an empty home folder, on a clean clone of the release
+commit) passed all 19 checks in 22.5 minutes while the release run's layouts
+and run 16's hand-off ran beside it on the same machine.
+
 Run 17
 ------
 
-Run 17 is of the commit that holds this text; its results are added by the
-next commit.
+Run 17 is the release run, of commit 7e77d9c, which holds run 16's record.
+It took 113 minutes for ``make signoff``, with the two grades' sign-off runs
+side by side (``SIGNOFF_ONE=``), and 20 for ``make handoff``; every step
+passed (exit 0):
 
+::
+
+    SIGNOFF PASS mxu_part_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+    rail   mxu_part_900 mxu_top_900      sum  limit
+    VDD        0.492%     2.338%   2.829%   3.0%  pass
+    VSS        0.449%     2.379%   2.828%   3.0%  pass
+    IR SPLIT PASS
+    GRADE POWER PASS
+    block: 8 x 2076 + 4928 = 21536 delay cells
+
+    rail     mxu_part mxu_top_eco      sum  limit
+    VDD        0.406%     2.052%   2.458%   3.0%  pass
+    VSS        0.472%     2.074%   2.546%   3.0%  pass
+    IR SPLIT PASS
+    block: 8 x 1575 + 4161 = 16761 delay cells
+
+Every figure was within the record's bounds (the record check passes). The
+hand-off sets were built and read back as in run 16 (release 1.2's set
+against release 1.1's, then the grade's top read back and its LEF compared):
+
+::
+
+    14 changed, 16 same, 0 new, 0 gone
+    mxu_top func slow setup_ps 104.6 hold_ps 26.6
+    mxu_top func fast setup_ps 296.4 hold_ps 12.0
+    mxu_top: outline 918.54 x 153.09 and 790 pins, their directions and shapes equal in build/handoff/mxu_top/mxu_top.lef and build/g900/handoff/mxu_top/mxu_top.lef
+    mxu_part: 221 differences between build/handoff/mxu_part/mxu_part.lef and build/g900/handoff/mxu_part/mxu_part.lef
+
+Commit 03dc147, between the record run's commit and the release commit, adds
+``scripts/worst_paths.tcl`` to the flat timing step's inputs and changes no
+input of a level; the release commit adds the record and the documents.
 
 The testbench's ring reset timing
 ---------------------------------

@@ -255,8 +255,9 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - ``15_release.rst``
    * - 17
      - both grades
-     - the release run of release 1.3 from a clean checkout of the commit
-       that adds run 16's record, with the release bars
+     - release 1.3 (7e77d9c) from a clean checkout with the release bars:
+       SIGNOFF PASS for all four configurations, figures within the record;
+       hand-off sets of both grades built and read back
      - as run 16
      - 0
      - as run 16

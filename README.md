@@ -21,7 +21,7 @@ and [runs/mxu_part_900.png](runs/mxu_part_900.png) (run 16).*
 
 ## Status
 
-Release 1.2 (commit ae38a3b) is the last named release. Release 1.3 holds two grades of the block side by side:
+Release 1.3 is commit 7e77d9c. It holds two grades of the block side by side:
 release 1.2, the block at the specification's 800 MHz, and the 900 MHz
 grade, both levels implemented again at 1.111 ns in release 1.2's outline and
 with its top pins, with spare cells. The record run (run 16), `make signoff
@@ -29,7 +29,13 @@ SIGNOFF_FLAGS=--record` and `make handoff` from a clean clone of commit
 58a6f2e, gave **SIGNOFF PASS** for all four configurations: `mxu_part` (28
 checks), `mxu_top_eco` (30 checks), `mxu_part_900` (28) and `mxu_top_900`
 (29), with the IR split and the grade's SRAM power check passing
-([runs/15_release.rst](runs/15_release.rst)). Release 1.3's release run (run 17), the same recipe with the release bars and `make handoff` from a clean clone of the commit that adds run 16's record, had not ended when this was written; release 1.3 is named here once it passes.
+([runs/15_release.rst](runs/15_release.rst)). The release run (run 17), `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of commit
+7e77d9c, which adds run 16's record, gave **SIGNOFF PASS** for all four
+under the release bars (29, 31, 29 and 30 checks), with every figure within the record's bounds, and
+built and read back both hand-off sets; the grade's top LEF equals release
+1.2's in outline and all 790 pins. The later commits add the release run's
+record and change no input of a level.
 
 What release 1.3 changed to get there:
 
@@ -82,7 +88,7 @@ is named only once its release run has passed.
 | 1.0 | 1ce5f47 | [08](runs/08_release.rst) | first signed-off release: both levels, both modes, hand-off set and integration notes |
 | 1.1 | 0dee1f3 | [09](runs/09_hold_recovery.rst), [10](runs/10_release.rst) | hold repair recovered: SRAM clock lead, partition input budgets, chains by gate, port registers ahead of the mean, delay cells at both levels; RTL and testbench unchanged |
 | 1.2 | ae38a3b | [11](runs/11_eco.rst), [12](runs/12_release.rst) | STATUS bit 8 (`nonfinite`) and ID 0x4D585502, as an ECO on release 1.1's routed top; the partition unchanged |
-| 1.3 | not yet named | [15](runs/15_release.rst) | the corrected testbench, the grade's top repaired on sign-off's extraction, the grade signed off (run 16); its release run is run 17 |
+| 1.3 | 7e77d9c | [13](runs/13_grade.rst), [15](runs/15_release.rst) | a 900 MHz grade of both levels beside release 1.2, same function, outline and top pins, with spare cells; the corrected testbench; the grade's top repaired on sign-off's extraction; all four configurations signed off (runs 16 and 17) |
 
 Commit 2361131 is not release 1.3: its grade was never signed off (run 15:
 the ring run failed on the testbench's own timing and the rebuilt top broke
@@ -94,7 +100,8 @@ and the [integration notes](doc/integration.rst). It does not hold a
 confirmation of the weight stream's beat order by the weight-fetch unit, SRAM
 views other than the kit's typical ones, or test patterns.
 
-The figures below come from run 16 (the record run, a clean clone of 58a6f2e), as named.
+The figures below come from run 16 (the record run, a clean clone of 58a6f2e),
+which run 17 (the release run of 7e77d9c) met within the record's bounds.
 Power, IR drop, the SRAM paths' timing and the macro area rest on the
 typical-only SRAM views and are estimates; the grade's SRAM power is the
 specification's figure at 800 MHz scaled to 1.111 ns.

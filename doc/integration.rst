@@ -385,8 +385,10 @@ The reset behaviour is specified in the *Wavelet-MXU interface*, section
 - ``ring_rst_n`` alone clears the ring stage and the transfer word. An open
   access is dropped with no response, and packets that arrive during the reset
   are lost. The core keeps its registers and its traffic.
-- The specification sets no order between the two. Both together act as each
-  alone, so the chip may release them in either order.
+- At power-up the ring's reset must act, with ``ring_clk`` running, before the
+  core's reset ends; until then the ring's power-up state can make one register
+  access. Beyond that the specification sets no order between the two. Both
+  together act as each alone, so the chip may release them in either order.
 - In capture (``scan_mode`` 1, ``scan_en`` 0) each internal reset follows the
   second stage of its synchroniser, as in functional use. In shift both are held
   inactive.

@@ -248,11 +248,11 @@ A tile goes into the load buffer, which starts as buffer 0. The beat with index
 1,279 completes the load: that buffer becomes loaded and the load buffer
 changes to the other one. ``wt_ready`` is low while the load buffer is loaded,
 and a load into the buffer that rows are reading waits for that buffer to be
-freed. ``wt_ready`` is a register: it falls for one cycle after beat 1,278 is
-taken whenever the other buffer is loaded, even if beat 1,279 does not come in
-the next cycle. A released buffer becomes free five edges after the broadcast
-register takes the tile-end row's last beat, after the partitions' last reads
-of it.
+freed. ``wt_ready`` is a register. Whenever the other buffer is loaded,
+``wt_ready`` is low at the second edge after beat 1,278 is taken, and at every
+second edge after that until beat 1,279 is taken. A released buffer becomes
+free five edges after the broadcast register takes the tile-end row's last
+beat, after the partitions' last reads of it.
 
 Rows
 ~~~~
@@ -266,18 +266,18 @@ Group *g* of the row is beats g*G/4 to (g+1)*G/4 - 1, beat *j* reads weight row
 *j* of the compute buffer, and group *g* uses scale word *g*.
 
 The activation port register is followed by a skid buffer of two beats, and
-``act_ready`` is a register that is high while the port register and the skid
-buffer together have room for the beat that may arrive next. No pin feeds any
-logic but its port register. The compute buffer starts as buffer 0. A row's
-first beat leaves the skid buffer for the unpacker only when the compute buffer
-is loaded and fewer than two rows are in flight; the beats behind it wait, and
-``act_ready`` falls once the skid buffer is full. A row is in flight from the
-edge at which its first beat leaves the skid buffer until its last result beat
-is taken on the result stream. With no wait the skid buffer is passed in the
-same cycle, so a beat taken at edge 0 is in the unpack register at edge 1. A
-row with ``act_tile_end`` set on its last beat releases the compute
-buffer: the next row reads the other buffer, and the released one becomes free
-for a load once the row's last weight and scale reads are done.
+``act_ready`` is a register that is high only while the skid buffer has room
+for the beat that the port register may hold and for the beat that may arrive
+next, so at most two beats wait. No pin feeds any logic but its port register.
+The compute buffer starts as buffer 0. A row's first beat leaves the skid
+buffer for the unpacker only when the compute buffer is loaded and fewer than
+two rows are in flight; the beats behind it wait in the skid buffer. A row is
+in flight from the edge at which its first beat leaves the skid buffer until
+its last result beat is taken on the result stream. With no wait the skid
+buffer is passed in the same cycle, so a beat taken at edge 0 is in the unpack
+register at edge 1. A row with ``act_tile_end`` set on its last beat releases
+the compute buffer: the next row reads the other buffer, and the released one
+becomes free for a load once the row's last weight and scale reads are done.
 
 The delay line holds one group. A group starts to leave once its
 last beat has entered, whatever gaps the input had, and it drains with no
@@ -311,8 +311,9 @@ The delay line passes one beat a cycle, so a row that follows another with no
 idle cycle at the port keeps the lag of the largest group size since the line
 last ran empty. After a row with groups of 128, a row with groups of 32 that
 follows without a gap gives its first result 69 edges after its last beat, not
-45. Each cycle without an activation beat takes one cycle off that lag, down to
-the row's own 37 + G/4. Results and their order do not depend on it.
+45, unless the earlier row's results still hold the port. Each cycle without an
+activation beat takes one cycle off that lag, down to the row's own 37 + G/4.
+Results and their order do not depend on it.
 
 Malformed streams
 ~~~~~~~~~~~~~~~~~
@@ -418,9 +419,12 @@ come back. Every tile passes a packet on one ring cycle after it takes it.
 - A packet with ``done`` = 0 and ``hop`` = 0 is for this tile. The tile takes
   it off the ring and makes the access in the core domain. When the access is
   done, the tile sends the packet on with ``done`` = 1, ``hop`` = 0 and
-  ``data`` holding the register's contents (for a read) or the written data
-  (for a write), within eight ring cycles of taking it when the core is out of
-  reset.
+  ``data`` holding the register's contents (for a read) or the write's own 32
+  data bits (for a write, at any address), within eight ring cycles of taking
+  it when the core is out of reset. An access held open by a core reset is
+  answered within eight ring cycles of the reset's end. A passing packet never
+  waits. A response due in the same ring cycle goes out in the next ring cycle
+  with no packet to pass, and its bound grows by the cycles it waited.
 - A packet for this tile that arrives while an earlier access is still open is
   passed on unchanged, so it comes back with ``done`` = 0.
 
@@ -436,14 +440,16 @@ synchronised in its own domain by two flip-flops. Edges are counted from the
 first rising edge of the domain's clock after the pin falls, which is edge 1.
 The internal reset is asserted just after edge 2 and released just after the
 second edge after the pin rises, so the logic is in reset at edge 3 and every
-later edge up to and including that one, and runs from the next.
-``rst_n`` must stay low for at least eight ``clk`` cycles, and ``ring_rst_n``
-for at least four ``ring_clk`` cycles. With ``scan_mode`` and ``scan_en`` both
-1 (shift) both internal resets are inactive. With ``scan_mode`` 1 and
+later edge up to and including that one, and runs from the next. ``rst_n`` must
+stay low for at least eight ``clk`` cycles, and ``ring_rst_n`` for at least
+four ``ring_clk`` cycles. At power-up the ring's reset must act, with
+``ring_clk`` running, before the core's reset ends. Until then the ring's
+power-up state can make one register access. With ``scan_mode`` and ``scan_en``
+both 1 (shift) both internal resets are inactive. With ``scan_mode`` 1 and
 ``scan_en`` 0 (capture) each internal reset follows its synchroniser's second
-stage, as in functional use: a reset pin held low in capture resets the
-domain, and a pattern that loads the synchroniser's second stage with 0
-asserts the reset for the capture edge.
+stage, as in functional use: a reset pin held low in capture resets the domain,
+and a pattern that loads the synchroniser's second stage with 0 asserts the
+reset for the capture edge.
 
 The stream handshakes close as soon as the internal reset is asserted, so no
 port takes a transfer at an edge at which the logic behind it is in reset.
@@ -489,7 +495,7 @@ before edge 3, and rows that had not been sent whole are lost.
        core has been made, and one that had not is never made. The core keeps
        its registers and its traffic. ``ring_out_valid`` is 0 from edge 3
        (of ``ring_clk``) to the second edge after the rise, and a packet
-       presented at a ring edge from the second after the fall to the second
+       presented at a ring edge from the first after the fall to the second
        after the rise is lost, since the ring has no ready. A packet presented
        at the third edge after the rise is served.
    * - both

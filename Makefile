@@ -152,11 +152,37 @@ $(PART)/eco.stamp: $(PART)/5_2_route.odb FORCE
 $(PART)/5_3_eco.odb: $(PART)/eco.stamp
 	$(call layout_stage,$(PART_LEVEL),flow/lib/route_eco.tcl,$(PART),5_3_eco)
 
-$(PART)/finish.stamp: $(PART)/5_3_eco.odb FORCE
-	$(call content_stamp,$(PART)/5_3_eco.def $(LAYOUT_COMMON) flow/lib/finish.tcl,$(KIT_SETTINGS))
+# The partition's port budgets that make part-input-arrivals checks at the
+# top's drivers (ps): release 1.2 bounds its scan inputs alone, since its
+# routed levels do not meet the data inputs' 5 ps (a listed miss).
+ARRIVAL_BUDGETS ?= ARRIVAL_SCAN_MIN=-20
+
+# Release 1.2's partition is repaired at its scan inputs on sign-off's
+# extraction (5_4_repair, flow/mxu_part/setup.tcl), and the top is laid out
+# against the views of the same layout finished without that repair
+# (5_3_fill). The grade finishes 5_3_eco.
+PART_FINISH_FROM ?= 5_4_repair
+
+$(PART)/repair.stamp: $(PART)/5_3_eco.odb FORCE
+	$(call content_stamp,$(PART)/5_3_eco.def $(LAYOUT_COMMON) flow/lib/parasitics_repair.tcl flow/lib/extract.tcl \
+	  flow/eco/place.tcl flow/lib/timing_report.tcl,$(KIT_SETTINGS))
+
+$(PART)/5_4_repair.odb: $(PART)/repair.stamp
+	$(call layout_stage,$(PART_LEVEL),flow/lib/parasitics_repair.tcl,$(PART),5_4_repair)
+
+$(PART)/finish.stamp: $(PART)/$(PART_FINISH_FROM).odb FORCE
+	$(call content_stamp,$(PART)/$(PART_FINISH_FROM).def $(LAYOUT_COMMON) flow/lib/finish.tcl,$(KIT_SETTINGS))
 
 $(PART)/final.odb: $(PART)/finish.stamp
 	$(call layout_stage,$(PART_LEVEL),flow/lib/finish.tcl,$(PART),final)
+
+$(PART)/fill.stamp: $(PART)/5_3_eco.odb FORCE
+	$(call content_stamp,$(PART)/5_3_eco.def $(LAYOUT_COMMON) flow/lib/finish.tcl,$(KIT_SETTINGS))
+
+$(PART)/5_3_fill.odb: export FINISH_FROM = 5_3_eco
+$(PART)/5_3_fill.odb: export FINISH_TO = 5_3_fill
+$(PART)/5_3_fill.odb: $(PART)/fill.stamp
+	$(call layout_stage,$(PART_LEVEL),flow/lib/finish.tcl,$(PART),5_3_fill)
 
 # GDS
 # The routed DEF with the cells' own layouts, merged by KLayout with the
@@ -270,8 +296,16 @@ equivalence-part: $(PART_EQUIVALENCE)/passed
 # early views of the placed partition.
 PART_VIEWS := $(PART)/views
 PART_VIEW_STAGE ?= final
-PART_LEF := $(PART_VIEWS)/mxu_part.lef
-PART_LIBERTY := $(PART_VIEWS)/mxu_part_slow.lib
+# The views that the top is laid out against: those of the final partition,
+# or of 5_3_fill where the partition is repaired after it.
+ifeq ($(PART_FINISH_FROM),5_3_eco)
+PART_LAYOUT_VIEWS := $(PART_VIEWS)
+else
+PART_LAYOUT_VIEWS := $(PART)/layout_views
+endif
+PART_LEF := $(PART_LAYOUT_VIEWS)/mxu_part.lef
+PART_LIBERTY := $(PART_LAYOUT_VIEWS)/mxu_part_slow.lib
+PART_FINAL_LEF := $(PART_VIEWS)/mxu_part.lef
 VIEW_CORNERS := slow typical fast
 CORNER_LIBERTY_slow := $(CELL_LIBERTY)
 CORNER_LIBERTY_typical := $(subst _SS_,_TT_,$(CELL_LIBERTY))
@@ -292,14 +326,38 @@ $(PART_VIEWS)/mxu_part_%.lib: export VIEW_ODB = $(PART)/$(PART_VIEW_STAGE).odb
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_ROUTED = $(if $(filter final,$(PART_VIEW_STAGE)),1,0)
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_SDC = $(PART_VIEWS)/mxu_part.sdc
 $(PART_VIEWS)/mxu_part_%.lib: export VIEW_LIB = $@
-$(PART_VIEWS)/mxu_part_slow.lib: export VIEW_LEF = $(PART_LEF)
+$(PART_VIEWS)/mxu_part_slow.lib: export VIEW_LEF = $(PART_FINAL_LEF)
 $(PART_VIEWS)/mxu_part_%.lib: $(PART_VIEWS)/mxu_part.sdc
 	$(call layout_stage,$(PART_LEVEL),flow/lib/block_views.tcl,$(PART_VIEWS),mxu_part_$*)
 
-$(PART_LEF): $(PART_LIBERTY)
+$(PART_FINAL_LEF): $(PART_VIEWS)/mxu_part_slow.lib
 	@test -f $@
 
-views-part: $(PART_LEF) $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
+ifneq ($(PART_LAYOUT_VIEWS),$(PART_VIEWS))
+$(PART_LAYOUT_VIEWS)/views.stamp: $(PART)/5_3_fill.odb FORCE
+	$(call content_stamp,$(PART)/5_3_fill.def $(PART_SDC) flow/lib/block_views.tcl,$(KIT_SETTINGS) 5_3_fill $(LAYOUT_VERSION))
+
+$(PART_LAYOUT_VIEWS)/mxu_part.sdc: $(PART_LAYOUT_VIEWS)/views.stamp
+	@grep -v -e '^set_driving_cell' -e '^set_timing_derate' -e '^source constraints/sram_derates.sdc' \
+	  $(PART_SDC) > $@
+
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_NAME = mxu_part_$*
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_CELL = mxu_part
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_LIBERTY = $(CORNER_LIBERTY_$*) $(MACRO_LIBERTY)
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_ODB = $(PART)/5_3_fill.odb
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_ROUTED = 1
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_SCAN_INPUT_MIN = 0
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_SDC = $(PART_LAYOUT_VIEWS)/mxu_part.sdc
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: export VIEW_LIB = $@
+$(PART_LAYOUT_VIEWS)/mxu_part_slow.lib: export VIEW_LEF = $(PART_LEF)
+$(PART_LAYOUT_VIEWS)/mxu_part_%.lib: $(PART_LAYOUT_VIEWS)/mxu_part.sdc
+	$(call layout_stage,$(PART_LEVEL),flow/lib/block_views.tcl,$(PART_LAYOUT_VIEWS),mxu_part_$*)
+
+$(PART_LEF): $(PART_LIBERTY)
+	@test -f $@
+endif
+
+views-part: $(PART_FINAL_LEF) $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/mxu_part_$(corner).lib)
 
 # PICTURES
 # picture LEVEL, DEF, PNG, LEFS

@@ -53,10 +53,23 @@ set output_budget 700
 # after the partition registers' mean arrival at the fast corner, at the
 # earliest pin (scripts/part_input_arrivals.tcl). The top's hold repair
 # keeps its 12 ps margin at the partitions' pins above this budget, so the
-# budget is 5 ps, and flat hold across both levels checks it. The test
-# ports keep 0, because the top's chains reach them from registers clocked
-# before the partition's.
+# budget is 5 ps, and flat hold across both levels checks it. Release 1.2's
+# routed levels read -2.8 ps at pr_rd at FF, under this budget: a listed
+# miss, which the top's timing against the partition's views and flat hold
+# cover.
 set input_min 5
+
+# The scan inputs come straight from the top's scan_in ports, whose pins lie
+# over the partitions. On the routed levels they change at the earliest
+# 9.8 ps before the partition registers' mean arrival at SS (6.9 ps at FF),
+# so they take -20 ps, and make part-input-arrivals checks the figure. The
+# partition's layout up to 5_3_eco was built with 0 for them, and the flow's
+# stages that rebuild it read that budget (flow/mxu_part/setup.tcl); the
+# repair on sign-off's extraction (5_4_repair) meets -20.
+set scan_input_min -20
+if {[info exists ::scan_input_min_layout]} {
+  set scan_input_min $::scan_input_min_layout
+}
 
 # WEIGHT-ROW LOAD
 set_input_delay {*}$outside -max $input_budget [get_ports wl_*]
@@ -82,12 +95,15 @@ set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 # budget only sets the merged view's. There both levels give it 100 ps, so
 # that the flow bounds the shift paths at the functional clock without
 # spending cells on a signal that is static while the clock runs at speed.
+# scan_en is held constant in both modes, so its minimum delay of 0 bounds
+# the flow's merged view alone; the top drives it straight from its own
+# scan_en port, as it drives the scan inputs.
 set scan_enable_budget [dict get {merged 100 func 100 shift 4000} $mode]
 set scan_input_budget [dict get {merged 500 func 500 shift 4000} $mode]
 set scan_output_budget [dict get {merged 700 func 700 shift 4000} $mode]
 set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $scan_input_min [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

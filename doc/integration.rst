@@ -359,9 +359,16 @@ The partition's constraints give its inputs 500 ps and its outputs 700 ps, the
 scan ports included, and 4 ns to the scan ports in shift, with ``scan_en`` held
 as at the top and the same driver and load. The partition's inputs other than
 the scan ports have a minimum delay of 5 ps, since the top drives each of them
-from a register through a channel stage; flat timing of both levels measured
-at least 17.7 ps. They matter only to timing that
-takes the partition apart from the top.
+from a register through a channel stage. On release 1.2's layouts they change
+at the earliest 2.8 ps before the partition registers' mean clock arrival at FF
+(``pr_rd``) and 13.8 ps after it at SS (``bc_gsum``), taken at the top's
+driving cell: the 5 ps is not met at FF, which the top's timing against the
+partition's views and flat hold across both levels cover (+7.3 ps at FF). The
+scan inputs have a minimum delay of -20 ps, since the top drives them straight
+from its own ``scan_in`` ports; on release 1.2's layouts they change at the
+earliest 6.9 ps before the mean at FF and 9.8 ps before it at SS. ``scan_en``
+keeps 0, as it is held constant in both modes. These minimum delays matter only
+to timing that takes the partition apart from the top.
 
 Resets
 ------

@@ -728,6 +728,9 @@ pin, against about 75 ps of clock-to-output and a short wire, because the
    * - ``wl_*``, ``bc_*``, ``pr_rd``, ``pr_pair``, ``pr_release``, ``rst_n``
      - 500 ps, at least 5 ps
      -
+   * - ``scan_in``
+     - 500 ps (4 ns in shift), at least -20 ps
+     -
    * - ``pr_valid``, ``pr_data``
      -
      - 700 ps
@@ -765,22 +768,35 @@ out:
 
 The top's hold repair keeps its 12 ps margin at the partitions' pins on top
 of what the partition's budget assumes, so the budget can take the earliest
-figure less 12 ps: 17.7 - 12 = 5.7 ps, rounded down to 5 ps for every input
-but the test ports, which the top's chains reach from registers clocked
-before the partition's and keep 0. Flat hold across both levels checks the
-figure on every build, and ``make part-input-arrivals`` measures it again.
+figure less 12 ps: 17.7 - 12 = 5.7 ps, rounded down to 5 ps for every data
+input. Flat hold across both levels checks the figure on every build, and
+``make part-input-arrivals`` measures it again.
 
 On the layouts of release 1.1 (run 09) the same measurement reads 0.3 ps
 (``bc_*``), -2.8 ps (``pr_rd``), 10.7 ps (``wl_*``) and 15.9 ps (``rst_n``) at
-FF, at the top's driving cell. The earliest change thus moves with the top's
-tree by about 20 ps from one build to the next, and a budget measured on one
-build does not bound the next. What keeps the assembled block correct is the
-top's own hold repair against the partition's views, which carry each input's
-hold requirement from the pin, and flat hold across both levels: in run 09 the
-worst hold across the boundary is +18.8 ps at FF in shift and +19.4 ps in
-func, and no delay cell of the top stands before a partition input. The
-partition's own sign-off assumes the 5 ps, so its reported hold on those
+FF, at the top's driving cell; release 1.2's layouts, which keep them, read
+-6.9 ps at FF and -9.8 ps at SS at ``scan_in``. The earliest change thus moves
+with the top's tree by about 20 ps from one build to the next, and a budget
+measured on one build does not bound the next. What keeps the assembled block
+correct is the top's own hold repair against the partition's views, which carry
+each input's hold requirement from the pin, and flat hold across both levels:
+in run 09 the worst hold across the boundary is +18.8 ps at FF in shift and
++19.4 ps in func, and no delay cell of the top stands before a partition input.
+The partition's own sign-off assumes the 5 ps, so its reported hold on those
 inputs can be up to about 8 ps better than in the assembled block.
+
+The scan inputs are driven otherwise: the top wires each partition's
+``scan_in`` bits straight from its own ``scan_in`` ports, whose pins lie over
+the partition, so their earliest change is the port's. Release 1.2 keeps the
+top of release 1.1, which was laid out against a partition built with 0 for
+them, and bounds them at -20 ps, the SS figure above less 10 ps: its partition
+is repaired to that budget after routing, with a delay cell before the first
+flop of each chain that needs one, on sign-off's extraction (stage
+``5_4_repair``), and the top keeps its layout, laid out against the partition's
+views before that repair. ``make part-input-arrivals`` checks the scan inputs'
+earliest change against -20 ps on every build. ``scan_en``, also driven
+straight from the top's port, is held constant in both signed-off modes and
+keeps 0, which bounds only the flow's merged view.
 
 In the shift mode the test ports of both levels get 4 ns of the 10 ns period
 outside the block. ``scan_en`` and ``scan_mode`` are static in functional use.

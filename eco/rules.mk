@@ -79,12 +79,12 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
 synth-eco: $(ECO_SYNTH)/synth.v
 
 # GDS OF THE CHANGED TOP
-$(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.odb $(PART)/final.gds FORCE
+$(TOP_ECO)/gds.stamp: $(TOP_ECO)/final.odb $(PART)/final.gds $(PART_FINAL_LEF) FORCE
 	$(call content_stamp,$(TOP_ECO)/final.def $(PART)/final.gds flow/lib/gds.py,$(KLAYOUT_TECH) $(CELL_GDS) \
-	  $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF))
+	  $(CELL_LEFS) $(MACRO_LEFS) $(PART_FINAL_LEF))
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.stamp
-	$(call merge_block_gds,$(TOP_ECO)/final.def,$@,$(MACRO_LEFS) $(PART_LEF),$(PART)/final.gds)
+	$(call merge_block_gds,$(TOP_ECO)/final.def,$@,$(MACRO_LEFS) $(PART_FINAL_LEF),$(PART)/final.gds)
 
 gds-eco: $(TOP_ECO)/final.gds
 

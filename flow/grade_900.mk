@@ -42,3 +42,7 @@ IR_BLOCK_SCALE := $(shell python3 -c 'print(round($(GRADE_BASE_PERIOD) / $(GRADE
 # The grade's routed top is timed again on sign-off's extraction, which read
 # a delay cell's wire over the slew limit and hold 6 ps below the flow's.
 TOP_FINISH_FROM := 5_4_repair
+
+# The grade's partition is built with its own scan-input budget from the
+# start and finishes 5_3_eco.
+PART_FINISH_FROM := 5_3_eco

@@ -108,7 +108,10 @@ proc inner_point {pin partition corner which} {
 # period less the output budget still reaches its top register at SS. The
 # scan ports have no path in this mode, so their latest arrivals are only
 # listed; flat timing in shift times the chains across the edge.
+# The data budgets and the scan inputs' minimum are armed each on its own:
+# a configuration may bound the scan inputs alone.
 set budgets [expr {[info exists ::env(ARRIVAL_INPUT_MIN)] && $::env(ARRIVAL_INPUT_MIN) ne ""}]
+set scan_budget [expr {[info exists ::env(ARRIVAL_SCAN_MIN)] && $::env(ARRIVAL_SCAN_MIN) ne ""}]
 set misses {}
 
 set report [open $report_file w]
@@ -197,11 +200,13 @@ foreach corner {slow fast} {
       set late [format %.1f [lindex [dict get $late_worst $interface] 0]]
     }
     puts $report [format "%-10s %-8s %-6s %10.1f %10s  %s" $partition $corner $interface $earliest $late $pin]
-    if {$budgets} {
+    if {$interface eq "scan" ? $scan_budget : $budgets} {
       set minimum [expr {$interface eq "scan" ? $::env(ARRIVAL_SCAN_MIN) : $::env(ARRIVAL_INPUT_MIN)}]
       if {$earliest < $minimum} {
         lappend misses "$pin at $corner: earliest [format %.1f $earliest] ps, under $minimum"
       }
+    }
+    if {$budgets} {
       if {$late ne "" && $interface ne "scan" && $late > $::env(ARRIVAL_INPUT_MAX)} {
         lappend misses "$interface inputs at SS: latest $late ps, over $::env(ARRIVAL_INPUT_MAX)"
       }
@@ -221,13 +226,15 @@ foreach corner {slow fast} {
     }
   }
 }
-if {$budgets} {
+if {$budgets || $scan_budget} {
+  puts $report "budgets checked: [expr {$budgets ? "data inputs and outputs" : "none for data"}],\
+    [expr {$scan_budget ? "scan inputs at $::env(ARRIVAL_SCAN_MIN) ps" : "none for scan inputs"}]"
   puts $report "budget misses: [llength $misses]"
   foreach miss $misses {
     puts $report "  $miss"
   }
 }
 close $report
-if {$budgets && [llength $misses] > 0} {
+if {[llength $misses] > 0} {
   fail "[llength $misses] partition budgets are not met at the top: [lindex $misses 0]"
 }

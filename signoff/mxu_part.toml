@@ -24,9 +24,10 @@ sdc = ["constraints/mxu_part.sdc"]
 
 # The partition's ports face the channel stage of its half (plan, "Partition
 # port budgets"): inputs arrive 500 ps after the clock, and outputs leave the
-# top 700 ps. An input changes 5 ps after the clock at the earliest, from a
-# register of the top through its channel stage (plan, "Port budgets"); the
-# test ports, which the top's chains reach, keep 0.
+# top 700 ps. An input may change 5 ps after the clock at the earliest, from a
+# register of the top through its channel stage (plan, "Port budgets"), and a
+# scan input 20 ps before it, from the top's scan_in ports. scan_en, held in
+# both modes, keeps 0 in the constraints.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -37,9 +38,9 @@ load_ff = 4.0
 against = "mean"
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.020, 0.5]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -55,9 +56,9 @@ load_ff = 4.0
 against = "mean"
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [-0.020, 0.5]
 output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

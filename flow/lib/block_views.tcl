@@ -9,6 +9,11 @@ read_db $::env(VIEW_ODB)
 # The tree is built, so the port budgets count from the registers' mean
 # clock arrival.
 set ::clock_tree_built 1
+# Views of a layout built with another scan-input budget than the
+# constraints' are written with that budget.
+if {[info exists ::env(VIEW_SCAN_INPUT_MIN)]} {
+  set ::scan_input_min_layout $::env(VIEW_SCAN_INPUT_MIN)
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(VIEW_ROUTED)} {

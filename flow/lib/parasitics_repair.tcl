@@ -5,7 +5,8 @@
 # the cells and nets it touches, and only those nets are routed again:
 # - a delay cell whose output breaks the slew limit at SS moves next to its
 #   only load, so that the stronger driver ahead of it takes the wire;
-# - an endpoint under the hold margin at FF gets a delay cell in front of it.
+# - an endpoint under the hold margin at FF gets a delay cell in front of it,
+#   on every path or on those from the ports that the level names.
 # Rounds go on, each on a new extraction, until neither is left.
 set flow_corners {slow fast}
 source flow/lib/start.tcl
@@ -110,10 +111,16 @@ proc slew_misses {} {
   return $pins
 }
 
+# A level may limit the hold repair to paths from some ports
+# (repair_hold_from).
 proc hold_misses {} {
-  global hold_margin
+  global hold_margin repair_hold_from
+  set from {}
+  if {[info exists repair_hold_from]} {
+    set from [list -from [get_ports $repair_hold_from]]
+  }
   find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_margin - 0.01}]
+    -slack_max [expr {$hold_margin - 0.01}] {*}$from
 }
 
 proc touch {net} {

@@ -53,6 +53,13 @@ proc open_stage {name} {
   if {[regexp {^[4-9]_|^final$} $name]} {
     set ::clock_tree_built 1
   }
+  # A level whose layout was built with another scan-input budget than its
+  # constraints' names the stages that rebuild it (scan_input_min_before).
+  global scan_input_min_before
+  unset -nocomplain ::scan_input_min_layout
+  if {[info exists scan_input_min_before] && [dict exists $scan_input_min_before $name]} {
+    set ::scan_input_min_layout [dict get $scan_input_min_before $name]
+  }
   read_sdc $sdc_file
   source $::env(PLATFORM_DIR)/setRC.tcl
 

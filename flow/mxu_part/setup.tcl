@@ -89,3 +89,17 @@ set route_hold_repair 0
 # Hold repair may use the delay cells, which give a path its hold delay with
 # a fraction of the buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# SCAN INPUTS
+# The routed partition up to 5_3_eco was built with a minimum delay of 0 at
+# the scan inputs. The stages that open the designs before it read that
+# budget (the constraints' scan_input_min), so that they rebuild the same
+# layout, and 5_4_repair gives the first flop of each chain the delay cell it
+# needs for the constraints' own budget, on sign-off's extraction, and
+# repairs nothing else. The top is laid out against the views of that
+# layout before the repair (the Makefile's PART_LAYOUT_VIEWS).
+set scan_input_min_before {
+  netlist 0 2_floorplan 0 3_1_global 0 3_2_detail 0 4_cts 0 5_1_global_route 0 5_2_route 0
+}
+set repair_hold_from {scan_in*}
+set finish_from 5_4_repair

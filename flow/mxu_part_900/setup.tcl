@@ -34,3 +34,8 @@ set spare_mix {
 # partition on release 1.2 and passed the 75 ps bound at SS, so the tree
 # keeps 10 ps from it.
 set sram_clock_lead_limit 65
+
+# SCAN INPUTS
+# The grade's layout is built with its constraints' scan-input budget from
+# the start, and ends at 5_3_eco.
+unset scan_input_min_before repair_hold_from finish_from

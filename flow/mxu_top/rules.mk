@@ -2,7 +2,7 @@
 # SYNTHESIS
 # The partitions are library cells of their slow view. The SRAMs' views are
 # read as well, because the constraints name them.
-$(TOP)/synth.stamp: $(SOURCES_READY) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib FORCE
+$(TOP)/synth.stamp: $(SOURCES_READY) $(PART_LIBERTY) $(PART_LAYOUT_VIEWS)/mxu_part_fast.lib FORCE
 	$(call content_stamp,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PART_LIBERTY),$(KIT_SETTINGS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
 
 $(TOP)/synth.v: private MACRO_LIBERTY := $(MACRO_LIBERTY) $(PART_LIBERTY)
@@ -15,7 +15,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # Stages behind the tree read the partition's fast view as well.
 TOP_SETTINGS = $(KIT_SETTINGS) $(LAYOUT_TOOL_SETTINGS_mxu_top)
 TOP_LAYOUT_COMMON := tools/layout_hooks.tcl flow/lib/start.tcl $(call top_flow,setup.tcl) flow/mxu_top/outline.tcl \
-  $(TOP_SDC) $(PART_LEF) $(PART_LIBERTY) $(PART_VIEWS)/mxu_part_fast.lib
+  $(TOP_SDC) $(PART_LEF) $(PART_LIBERTY) $(PART_LAYOUT_VIEWS)/mxu_part_fast.lib
 TOP_FLOORPLAN_SCRIPTS := flow/lib/floorplan.tcl $(call top_flow,floorplan.tcl) flow/mxu_top/pins.tcl \
   $(call top_flow,grid.tcl) flow/lib/grid.tcl flow/mxu_top/fences.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl
 
@@ -96,12 +96,12 @@ define merge_block_gds
 @mv $(2).part $(2)
 endef
 
-$(TOP)/gds.stamp: $(TOP)/final.odb $(PART)/final.gds FORCE
+$(TOP)/gds.stamp: $(TOP)/final.odb $(PART)/final.gds $(PART_FINAL_LEF) FORCE
 	$(call content_stamp,$(TOP)/final.def $(PART)/final.gds flow/lib/gds.py,$(KLAYOUT_TECH) $(CELL_GDS) \
-	  $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF))
+	  $(CELL_LEFS) $(MACRO_LEFS) $(PART_FINAL_LEF))
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
-	$(call merge_block_gds,$(TOP)/final.def,$@,$(MACRO_LEFS) $(PART_LEF),$(PART)/final.gds)
+	$(call merge_block_gds,$(TOP)/final.def,$@,$(MACRO_LEFS) $(PART_FINAL_LEF),$(PART)/final.gds)
 
 # TIMING ON THE ROUTED TOP
 $(SIGNED_TOP)/final_timing_%.txt: export SIGNOFF_MODE = $*
@@ -354,7 +354,7 @@ endif
 
 handoff: gds-part views-part $(HANDOFF_TOP_GDS) views-top $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF) $(HANDOFF_READ)
-	$(call handoff_level,mxu_part,$(PART),$(PART_LEF),$(PART_VIEWS))
+	$(call handoff_level,mxu_part,$(PART),$(PART_FINAL_LEF),$(PART_VIEWS))
 	$(call handoff_level,mxu_top,$(SIGNED_TOP),$(TOP_LEF),$(TOP_VIEWS))
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	$(call handoff_compare)

@@ -145,7 +145,7 @@ Notes on the views:
 - ``make handoff`` reads the whole set back in a plain timer session for each
   level, mode and corner, without the sign-off installation, the top linked
   to the partition's hand-off LEF and Liberty. A read warning other than the
-  kit Liberty's own fails it. In run 12 every file read cleanly, and the
+  kit Liberty's own fails it. In run 18 every file read cleanly, and the
   levels timed from the set alone gave the slacks below (ps), against the
   sign-off run's. Setup at SS agrees to 0.1 ps. Sign-off counts the budgets
   from the register nearest the mean arrival over all corners and the set
@@ -163,15 +163,15 @@ Notes on the views:
        - Hold FF
        - Hold FF, sign-off
      * - ``mxu_part``, func
-       - +84.8
+       - +84.7
        - +29.8
        - +11.4
-       - +10.3
+       - +8.7
      * - ``mxu_part``, shift
        - +5,617.9
        - +30.0
        - +11.9
-       - +10.3
+       - +8.7
      * - ``mxu_top``, func
        - +66.9
        - +26.9
@@ -499,13 +499,13 @@ Measured figures
    * - Figure
      - Value
    * - partition, setup (func, SS) and hold (FF)
-     - +84.8 ps, +10.3 ps
+     - +84.7 ps, +8.7 ps (a scan input, against its -20 ps)
    * - top, setup (func, SS) and hold (FF)
      - +66.9 ps, +9.8 ps
    * - both levels flat, func setup (SS) and hold (FF), shift hold (FF)
-     - +56.5 ps, +10.4 ps, +10.4 ps (func setup +99.2 ps in release 1.1;
-       the worst path now passes the new ID read term on the ring-to-core
-       crossing)
+     - +56.5 ps, +7.3 ps, +7.3 ps (hold on a ring scan link; func setup
+       +99.2 ps in release 1.1, the worst path now passing the new ID read
+       term on the ring-to-core crossing)
    * - ``ring_clk``, setup and hold in both modes
      - setup +3,769.6 ps (func) and +555.7 ps (shift) at SS, hold +12.3 ps
        at FF in both modes against the 300 ps uncertainty (run 09; the
@@ -514,7 +514,7 @@ Measured figures
      - top ``clk`` 608.4 and 369.9 ps, ``ring_clk`` 314.2 and 197.3 ps;
        partition ``clk`` 194.6 and 117.5 ps
    * - cells, routed
-     - 15,106 a partition, 19,910 at the top, 140,758 in the tile
+     - 15,119 a partition, 19,910 at the top, 140,862 in the tile
    * - testbench runs core_reset, ring_reset and scan_reset
      - pass, with beats offered at every edge of each reset
    * - throughput, 1,024-deep row (testbench run workload)
@@ -537,10 +537,15 @@ None of these fails a check.
   figure.
 - Hold repair at both levels uses the kit's HB delay cells, although the
   platform's general dont-use list bars them.
-- The partition's inputs assume a minimum delay of 5 ps, which the top's
+- The partition's data inputs assume a minimum delay of 5 ps, which the top's
   drivers do not give on these layouts (-2.8 ps at FF on ``pr_rd``). The top's
-  timing against the partition's views and flat hold (+18.8 ps across the
-  boundary) cover it.
+  timing against the partition's views and flat hold (+22.7 ps at FF across
+  the boundary) cover it.
+- Three of the partition's scan inputs hold +8.7 to +9.7 ps at FF in its
+  sign-off, under the flow's 10 ps margin: the repair counted their -20 ps
+  from a clock reference 1.5 ps later than sign-off's. ``scan_en`` keeps a
+  minimum delay of 0, which only the flow reads, since both modes hold it
+  constant; hold on the scan enable is judged at neither level.
 - Two SRAMs lead the registers by more than the flow's 75 ps bound at SS once
   routed (81.3 and 75.5 ps). Read hold stays at +52.6 ps or more.
 - Timed from the hand-off set, the ring's output ports hold +1.6 ps at FF,

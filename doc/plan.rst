@@ -1398,25 +1398,26 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The maximum budgets stay at 500 ps for inputs and 700 ps for outputs, in
-absolute terms, since the channel stages' wire does not shrink with the
-period. The partition then keeps 1,111 - 500 - 30 = 581 ps from an input pin
-to its register and 381 ps from its register to an output pin, both counted
-from the registers' mean clock arrival, less clock-to-output and setup. The
-minimum input delay of release 1.2 (5 ps) was not met at the top's drivers
-there (-2.8 ps at ``pr_rd`` at FF, and -9.8 ps at a scan input at SS against a
-budget of 0), so the grade takes -10 ps for the data inputs. The scan inputs
-come straight from the top's scan ports, and on the grade's layouts they
-reached the partitions 37.4 ps before the mean at SS (34.1 ps at FF), over the
--20 ps first planned, and 51.8 ps before it on a later build of the top,
-over the -45 ps taken next. They move with each build of the top, so they
-take -80 ps, which costs the partition hold delay on its 16 chain inputs
-alone. The partition repairs hold against both. ``make part-input-arrivals`` measures the grade's layouts at both sides
-and fails on a miss: the earliest arrival at each partition input against its
-minimum at FF and SS, the latest at a data input against 500 ps at SS, and the
-latest data output arrival that the top still takes against 1,111 - 700 =
-411 ps. The scan ports have no path in the functional mode, where the check
-runs, so their latest arrivals are only listed, and flat timing in shift
-times the chains across the edge.
+absolute terms, since the channel stages' wire does not shrink with the period.
+The partition then keeps 1,111 - 500 - 30 = 581 ps from an input pin to its
+register and 381 ps from its register to an output pin, both counted from the
+registers' mean clock arrival, less clock-to-output and setup. The minimum
+input delay of release 1.2 (5 ps) was not met at the top's drivers there (-2.8
+ps at ``pr_rd`` at FF, and -9.8 ps at a scan input at SS against the 0 that
+release 1.2's scan inputs then had), so the grade takes -10 ps for the data
+inputs. The scan inputs come straight from the top's scan ports, and on the
+grade's layouts they reached the partitions 37.4 ps before the mean at SS (34.1
+ps at FF), over the -20 ps first planned, and 51.8 ps before it on a later
+build of the top, over the -45 ps taken next. They move with each build of the
+top, so they take -80 ps, which costs the partition hold delay on its 16 chain
+inputs alone. The partition repairs hold against both. ``make
+part-input-arrivals`` measures the grade's layouts at both sides and fails on a
+miss: the earliest arrival at each partition input against its minimum at FF
+and SS, the latest at a data input against 500 ps at SS, and the latest data
+output arrival that the top still takes against 1,111 - 700 = 411 ps. The scan
+ports have no path in the functional mode, where the check runs, so their
+latest arrivals are only listed, and flat timing in shift times the chains
+across the edge.
 
 Spare cells
 ~~~~~~~~~~~

@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something; its record is the file named.
 Slacks are in ps at the SS corner unless marked, hold at the corner where it
-is worst. The pictures ``mxu_part.png`` and ``mxu_top.png`` (and the grade's
-``mxu_part_900.png`` and ``mxu_top_900.png``, from run 16) are made from each
+is worst. The pictures ``mxu_part.png`` (run 18) and ``mxu_top.png`` (run 09,
+whose routed top release 1.2 keeps; and the grade's ``mxu_part_900.png`` and
+``mxu_top_900.png``, from run 16) are made from each
 level's routed DEF by ``flow/lib/picture.tcl`` and ``flow/mxu_top/picture.tcl``
 (``make pictures``), and reduced with ImageMagick (``convert -resize 600x``
 and ``900x``, ``-colors 64``). The top's picture leaves out the wires.
@@ -265,6 +266,19 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - 0
      - as run 16
      - ``15_release.rst``
+   * - 18
+     - both grades
+     - the record run from a clean checkout of d6b6e74: release 1.2's
+       partition repaired at its scan inputs (-20 ps) after routing, the top
+       unchanged; SIGNOFF PASS for all four configurations, figures
+       recorded; hand-off sets
+     - partition +84.7, top as run 11; grade as run 16
+     - 0
+     - partition +8.7 (FF), top as run 11; grade as run 16
+     - 0 violations
+     - 0
+     - as run 13
+     - ``16_scan_inputs.rst``
    * - mutants
      - both
      - function checks

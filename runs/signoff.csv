@@ -3,18 +3,18 @@ mxu_part,bench_fiverow_cycles,263
 mxu_part,bench_groupswitch_idle_cycles,0
 mxu_part,bench_row_outputs,64
 mxu_part,bench_sweep_cycles,256
-mxu_part,cell_area_um2,2426.84
+mxu_part,cell_area_um2,2427.6
 mxu_part,core_area_um2,12882.8
 mxu_part,die_area_um2,13381
 mxu_part,excepted_endpoints,0
 mxu_part,exceptions,2
-mxu_part,hold_slack_ns,0.010322
+mxu_part,hold_slack_ns,0.008698
 mxu_part,period_ns,1.25
-mxu_part,power_mw,38.3228
-mxu_part,setup_slack_ns,0.084774
+mxu_part,power_mw,38.3234
+mxu_part,setup_slack_ns,0.084678
 mxu_part,synth_cells,12226
 mxu_part,timed_endpoints,14394
-mxu_part,wire_length_um,142297
+mxu_part,wire_length_um,142328
 mxu_part_900,bench_fiverow_cycles,263
 mxu_part_900,bench_groupswitch_idle_cycles,0
 mxu_part_900,bench_row_outputs,64
@@ -77,7 +77,7 @@ mxu_top_eco,exceptions,12
 mxu_top_eco,hold_slack_ns,0.009841
 mxu_top_eco,max_delays_ns,1.25
 mxu_top_eco,period_ns,1.25
-mxu_top_eco,power_mw,314.442
+mxu_top_eco,power_mw,314.447
 mxu_top_eco,setup_slack_ns,0.0669
 mxu_top_eco,synth_cells,10199
 mxu_top_eco,timed_endpoints,23515

@@ -5,8 +5,8 @@ The 800 MHz partition gave ``scan_in`` a minimum input delay of 0, on the
 ground that the top's chains reach those pins from registers clocked before
 the partition's. ``mxu_top`` wires them instead straight from its own
 ``scan_in`` ports, whose pins lie over the partitions. This record holds the
-measurement, the new budget, the repair of the routed partition and run 18,
-the record run of the result.
+measurement, the new budget, the repair of the routed partition, run 18, the
+record run of the result, and run 19, the same under the release bars.
 
 Measurement
 -----------
@@ -155,4 +155,24 @@ CI (``.ci/run`` with an empty home folder, on a clean clone of d6b6e74)
 passed all 19 checks in 10.5 minutes while run 18's sign-off shared the
 machine.
 
-Not run: the release bars (``SIGNOFF_FLAGS=--release``) on this record.
+Run 19
+------
+
+Run 19: a clean clone of commit ae1afa8, which adds run 18's record and its
+documents to run 18's inputs and changes no input of a level, ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff``, 78 minutes for both.
+Every step passed (exit 0), and each configuration's record check passed
+(every figure within run 18's record):
+
+::
+
+    SIGNOFF PASS mxu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_part_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS mxu_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    IR SPLIT PASS (both grades)
+    GRADE POWER PASS
+
+Both hand-off sets were built and read back, and the grade's top LEF equals
+release 1.2's in outline and all 790 pins. Run 19 made no release: no
+release was asked for, and the README names none after 1.3.

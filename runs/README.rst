@@ -279,6 +279,18 @@ out (the SPEF's ``*DATE`` line, the GDS's library and structure dates), and
      - 0
      - as run 13
      - ``16_scan_inputs.rst``
+   * - 19
+     - both grades
+     - ae1afa8 from a clean checkout with the release bars: SIGNOFF PASS for
+       all four configurations, figures within run 18's record; hand-off
+       sets built and read back
+     - as run 18
+     - 0
+     - as run 18
+     - 0 violations
+     - 0
+     - as run 18
+     - ``16_scan_inputs.rst``
    * - mutants
      - both
      - function checks

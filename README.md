@@ -35,7 +35,12 @@ Run 18, `make signoff SIGNOFF_FLAGS=--record` and `make handoff` from a clean
 clone of commit d6b6e74, gave **SIGNOFF PASS** for all four configurations:
 `mxu_part` (28), `mxu_top_eco` (30), `mxu_part_900` (28) and `mxu_top_900`
 (29 checks), with the IR split and the grade's SRAM power check passing
-([runs/16_scan_inputs.rst](runs/16_scan_inputs.rst)). The interface
+([runs/16_scan_inputs.rst](runs/16_scan_inputs.rst)). Run 19, `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of
+ae1afa8, which adds run 18's record, gave **SIGNOFF PASS** for all four
+under the release bars (29, 31, 29 and 30 checks), every figure within run
+18's record, and read back both hand-off sets; the commits after ae1afa8
+change no input of a level. The interface
 specification was corrected at the ports in seven places (the activation skid
 buffer, `wt_ready` before beat 1,279, the ring reset's lost window, the ring's
 response order and a write's response data, the order of the resets at

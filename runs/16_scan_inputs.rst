@@ -174,5 +174,9 @@ Every step passed (exit 0), and each configuration's record check passed
     GRADE POWER PASS
 
 Both hand-off sets were built and read back, and the grade's top LEF equals
-release 1.2's in outline and all 790 pins. Run 19 made no release: no
+release 1.2's in outline and all 790 pins.
+
+CI (``.ci/run`` with an empty home folder) on a clean clone of 609bb26, the
+commit that records run 19, with the machine otherwise idle: 19 checks
+passed in 10.2 minutes. Run 19 made no release: no
 release was asked for, and the README names none after 1.3.
